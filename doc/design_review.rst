@@ -1,0 +1,209 @@
+===========================
+Calella-RMC Design Review
+===========================
+
+1. First review
+===============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults they could show.
+The findings and their fixes are listed below. Every fix is part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A transmit into a full window is granted. With W = 64, base 1000,
+       next 1064 and receiver 0 owing 1000, the base is known only at
+       edge 8. The update grants 1064 and clears slot 40, the slot of 1000,
+       so PSN 1000 leaves tracking unacknowledged. A hot group with W = 2
+       after CNPs fails the same way.
+     - serious
+     - The window test reads the merged word in the update stage (AND over
+       the active receivers of the 65 - W slots from the next PSN's slot).
+       A refused transmit changes only its counter. The U loop is timed
+       with this logic in it.
+     - ``+test=window`` at W = 64 and W = 2 in a hot group, placed timing
+       of the U loop
+   * - 2
+     - The credit does not fit 64 bits and can be negative. Group, base and
+       next PSN take 59 bits, the credits left range from -63 to 64 and
+       need 8 signed bits, and the refused flag brings the total to 68.
+     - serious
+     - The credit carries the outstanding count (7 bits) in place of the
+       next PSN and the credits left as a signed 8-bit value, 51 bits in
+       all.
+     - ``+test=window`` with a CNP while packets are outstanding checks a
+       negative credit
+   * - 3
+     - Expiries bypass the retransmit queue reservation. ``rtx_ready`` held
+       low fills slice 0's queue and ``evt_ready`` falls, so every slot is
+       free. An expiry for slice 0 enters, finds no progress, and its
+       request has no queue entry.
+     - serious
+     - Pseudo-events reserve queue entries exactly as events do, and wait
+       in the nomination FIFO otherwise.
+     - ``+test=backpressure`` with expiring groups, no request lost or
+       duplicated
+   * - 4
+     - Expiries eat the 0.7% slot margin. Slots run at 585.5 M/s against
+       581.4 M/s, about one spare slot in 143. With busy groups re-armed
+       only by expiries, 2,048 busy groups at a 100 us timeout take
+       20.5 M slots/s and leave 564.5 M/s. A loss burst of more than 14
+       expiries per walker lap does the same.
+     - serious
+     - Events re-arm the timer on progress, using the base before the event
+       from the registered per-slot AND. A pseudo-event shares a slot with
+       an event for another slice and takes a slot of its own only after
+       256 slots, at most one in 256 (583.2 M/s).
+     - ``+test=loss`` at or below 2.014 cycles per event,
+       ``+test=workload`` with no nomination in a long busy run
+   * - 5
+     - A stale nomination re-arms an idle group and requests an unsent PSN.
+       With guard 1000 and next 1001, the walker nominates while the last
+       ACK is in flight. The ACK disarms, the expiry sees base 1001 as
+       progress and re-arms, and one timeout later it requests PSN 1001,
+       which was never sent.
+     - serious
+     - An expiry that finds nothing outstanding disarms. One that guards
+       the current base retransmits and backs off. Any other expiry writes
+       nothing.
+     - ``+test=retransmit`` with the last ACK racing a nomination, message
+       model
+   * - 6
+     - SRAM contents are undefined after reset, and a reset in mid-traffic
+       leaves torn state. At power-on the timer array is X, so nominations
+       and ``evt_ready`` are X in four-state simulation, and in silicon
+       half the groups read as active and armed. A core reset after a
+       transmit's write but before its arm leaves a packet outstanding with
+       no timer.
+     - serious
+     - A core reset deconfigures every group. A clear sequence writes every
+       sequence entry inactive and every timer entry disarmed before
+       ``evt_ready`` rises. The SRAM wrappers carry their own models,
+       because the kit's models OR writes into the array.
+     - four-state reset run, ``+test=core_reset`` with an access in the
+       first cycle after it
+   * - 7
+     - A stale ACK or NACK sets bits of live packets. With base 1000 and
+       next 1064, a reordered NACK with PSN 999 reports 991 to 999 as
+       received and sets slots 31 to 39, now the slots of unacknowledged
+       PSNs 1055 to 1063. Its lost bit for PSN 990 asks for a PSN behind
+       the base.
+     - serious
+     - ACKs and NACKs act only on PSNs in window (the 64 below the next
+       PSN), and the rest are counted. Requests name only lost PSNs from
+       the base to the next PSN.
+     - ``+test=retransmit`` with a reordered NACK behind the base and a
+       NACK reaching past the next PSN
+   * - 8
+     - The sequence macros do not fit the centre band. The slice is 214 um
+       tall, and two rows of 84 um macros leave 46 um, less than an upright
+       macro. Turned by 90 degrees, its M4 pins lie along the M4 direction.
+     - serious
+     - The sequence macros stand upright in the lane rows, nine macros
+       (150 um) to a row, with their pins facing logic.
+     - floorplan script and the CI placement check of macro orientation
+   * - 9
+     - The locked cell count is twice the planned size. A slice limit of
+       120,000 cells allows 180,000 synthesized cells, above the about
+       110,000 that sign-off runs on the build machine.
+     - serious, not adopted
+     - Kept. The figure is a ceiling of twice each level's estimate,
+       because synthesis settings alone move the count by about half. The
+       size is set from the first synthesis, and a slice above 110,000
+       cells takes RECEIVERS below 8.
+     - first synthesis record in runs/
+   * - 10
+     - The SRAMs get no aging derate. The macros carried 1.10 late where
+       every cell carries 1.113, so 218 ps of access time was timed as
+       240 ps instead of 254 ps.
+     - minor
+     - 1.166 late in the aged modes, 1.10 in the fresh modes, 0.90 early.
+     - sign-off sdc check per mode
+
+The review also recomputed the slice and top outlines, the channel tracks,
+the slice edge pins, the SRAM read edge, the bypass select, the port budgets,
+the 11-cycle credit latency, the clock insertion lower bound and the IR-drop
+split, and found them within their limits. A retransmit output register in
+the spine had only about 30 ps to spare, so the output registers sit at the
+east end of the east channel.
+
+2. Second review
+================
+
+A second review worked the event rules and the top's interfaces through
+further cases. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The NACK anchor was undefined. If bit i of a NACK with PSN 1010
+       described PSN 1010 + i, with next 1064, its clear bits would mark
+       PSNs up to 1063 received that the receiver has not seen, and its
+       bits above 1063 would fall on the slots of live packets.
+     - serious
+     - The NACK's PSN is the highest PSN the receiver has seen, bit i
+       describes PSN - i, and a NACK changes no bit above its PSN.
+     - ``+test=retransmit``
+   * - 2
+     - An ACK outside the window was clipped. With base 1000 and next 1064,
+       an ACK for 1070 clipped to 1063 acknowledges every outstanding
+       packet for that receiver, including those it never got.
+     - serious
+     - An ACK outside the window (modulo 2^24) is ignored as a whole and
+       counted.
+     - ``+test=window``
+   * - 3
+     - The window never grew back. After three CNPs W is 8, and the group
+       stays at an eighth of its window for good.
+     - serious
+     - W grows by 1, up to 64, after W granted transmits without a CNP.
+       The grant count is kept in the sequence entry.
+     - ``+test=window``
+   * - 4
+     - The top's IR-drop analysis saw the slices as no load. Given only its
+       own 8 mW of SRAM and its cells, the top grid's 1.5% share is
+       checked against a fraction of the current that crosses it.
+     - serious
+     - The top's sign-off configuration gives each slice 45 mW of SRAM
+       plus the slice's measured full-load cell power.
+     - static IR-drop check of the top in sign-off
+   * - 5
+     - A group could be nominated twice. With a timeout of one lap and an
+       expiry waiting more than a lap for a queue entry, the walker meets
+       the still-armed entry again. Both expiries guard the base, so two
+       requests and two back-offs follow.
+     - serious
+     - An outstanding-expiry table of 8 entries holds each group from
+       nomination until its expiry is decided and its timer write applied,
+       and the walker does not nominate a group in it.
+     - ``+test=backpressure`` with expiring groups, ``+test=retransmit``
+   * - 6
+     - Two credits can leave in consecutive cycles. An event for slice 0
+       and an expiry for slice 1 issued in one slot make two credits in
+       one cycle, and a scheduler that takes one credit every two cycles
+       loses one.
+     - serious
+     - ``crd_valid`` may be high in every cycle and the scheduler takes
+       one credit per cycle. A four-entry FIFO per slice and a round-robin
+       merge send them one per cycle.
+     - ``+test=loss``, where expiries share slots with events
+
+Later work that changes the architecture gets the same review before it is
+built, and its findings are added here.

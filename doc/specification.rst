@@ -1,0 +1,848 @@
+===========================
+Calella-RMC Specification
+===========================
+
+1. Design
+=========
+
+Calella-RMC tracks the acknowledgments of reliable-multicast traffic for one
+400 Gb/s port of an AI training NIC. It holds 2,048 multicast groups, each
+with up to 16 receivers and a window of 64 packets. The transport engine
+reports transmits, ACKs, NACKs and congestion notifications (CNP) as 128-bit
+events. The block answers each event with a window credit to the packet
+scheduler, and it sends retransmit requests to the packet builder when packets
+are lost. The NIC has two ports and one block per port.
+
+The block is hardened on ASAP7 in two levels. The slice holds 512 groups and is
+hardened once and placed four times. The top dispatches events by group,
+merges the results of the slices, walks the retransmit timers and hosts a node
+of the register ring.
+
+The two levels are listed below.
+
+=====  ===========  =================  ==========================================
+Level  Module       Planned size       Macros
+=====  ===========  =================  ==========================================
+top    calella_rmc  35,000 instances   4 x fakeram_256x64, 1 x fakeram7_2048x39,
+                                       4 x rmc_slice (u_slice0 to u_slice3)
+slice  rmc_slice    60,000 instances   18 x fakeram_256x128
+=====  ===========  =================  ==========================================
+
+The parameter RECEIVERS sets the receiver slots per group. It is 16 as planned
+and may be set from 8 to 16. It scales the receiver datapath of the slice, and
+the macro set never changes with it. Receivers numbered RECEIVERS and above are
+always inactive. A slice that synthesizes above about 110,000 cells cannot be
+signed off on the build machine, and RECEIVERS may then go below 8.
+
+The block sustains one event every two cycles of its 1.17 GHz clock for any
+mix of groups, including a single hot group. The credit of an event leaves 11
+cycles after the event is accepted.
+
+2. Formats
+==========
+
+2.1 Event
+---------
+
+An event arrives on ``evt_data`` in the layout below. Reserved bits are
+ignored.
+
+=======  ===========  =====================================================
+Bits     Field        Meaning
+=======  ===========  =====================================================
+1:0      opcode       0 transmit, 1 ACK, 2 NACK, 3 CNP
+15:2     reserved
+26:16    group        bits 26:25 (group bits 10:9) select the slice
+31:27    reserved
+35:32    receiver     ACK and NACK only
+39:36    reserved
+63:40    PSN          ACK and NACK only
+127:64   loss bitmap  NACK only. Bit i = 1 means PSN - i is lost, and 0
+                      means it was received.
+=======  ===========  =====================================================
+
+2.2 Credit
+----------
+
+A credit leaves on ``crd_data`` in the layout below. It describes the group
+after the event has been applied.
+
+=======  ============  ====================================================
+Bits     Field         Meaning
+=======  ============  ====================================================
+10:0     group
+34:11    base          oldest PSN not acknowledged by every active receiver
+41:35    outstanding   next - base, 0 to 64
+49:42    credits left  base + W - next, two's complement, -63 to 64
+50       refused       the event was a transmit that was not granted
+63:51    zero
+=======  ============  ====================================================
+
+A granted transmit took PSN base + outstanding - 1. The credits left are
+negative after a CNP has halved W below the outstanding count.
+
+2.3 Retransmit request
+----------------------
+
+A retransmit request leaves on ``rtx_data`` in the layout below.
+
+=======  ==========  ======================================================
+Bits     Field       Meaning
+=======  ==========  ======================================================
+10:0     group
+34:11    first       first PSN to resend
+63:35    mask        bit j (0 to 28) = 1 asks for PSN first + 1 + j
+=======  ==========  ======================================================
+
+2.4 Sequence entry
+------------------
+
+Each group has one 128-bit sequence entry, laid out as below.
+
+=======  ============  ====================================================
+Bits     Field         Meaning
+=======  ============  ====================================================
+23:0     next          PSN of the next granted transmit
+30:24    W             window size, 1 to 64
+46:31    mask          bit r = 1 when receiver r is active
+47       active        the group is configured
+54:48    grant count   grants since the last CNP or window growth
+70:55    refused       refused transmits, wraps at 16 bits
+86:71    ignored       ignored ACKs and NACKs, wraps at 16 bits
+127:87   zero
+=======  ============  ====================================================
+
+2.5 Timer entry
+---------------
+
+Each group has one 39-bit timer entry, laid out as below.
+
+=======  ============  ====================================================
+Bits     Field         Meaning
+=======  ============  ====================================================
+0        armed
+3:1      retry         retry count, saturates at 7
+14:4     deadline      walker lap, modulo 2^11
+38:15    guard         guarded PSN
+=======  ============  ====================================================
+
+2.6 Ring frame
+--------------
+
+A ring frame is four 16-bit words on consecutive ``ring_clk`` cycles with the
+valid signal high. Its words are listed below.
+
+====  =======  ==========  ================================================
+Word  Bits     Field       Meaning
+====  =======  ==========  ================================================
+0     15:14    kind        0 read request, 1 write request, 2 response OK,
+                           3 response error
+0     13:8     hop count   nodes still to pass before the addressed one
+0     7:0      tag         echoed in the response
+1     15:0     address     register address
+2     15:0     data high   data bits 31:16
+3     15:0     data low    data bits 15:0
+====  =======  ==========  ================================================
+
+The data words of a read request are ignored. A response carries the read
+data, or 0 for a write or an error.
+
+3. Group state and events
+=========================
+
+3.1 Bitmap, window and base
+---------------------------
+
+The bitmap of a group holds one bit for each receiver and packet slot, and the
+slot of a PSN is its bits 5:0. A bit is 0 only while its packet is outstanding
+and not yet acknowledged by that receiver. Free slots, and every slot of an
+inactive receiver, read 1. The next PSN (next) is the PSN that the next
+granted transmit takes. Only the 64 PSNs from next - 64 to next - 1 can be
+outstanding, so each of them owns one slot.
+
+All PSN arithmetic is modulo 2^24. A PSN p is in window when
+(next - 1 - p) mod 2^24 < 64, which is when it lies from next - 64 to
+next - 1.
+
+For each active receiver the scan finds the offset of its first 0 bit in
+circular order starting at slot(next), or 64 when it has none. Offset k stands
+for PSN next - 64 + k. Every slot older than a receiver's oldest
+unacknowledged packet reads 1, so the first 0 is that packet. With k the least
+offset over the active receivers, the base is next - 64 + k. When nothing is
+outstanding k is 64 and the base equals next. The base is computed anew for
+every event and is never stored.
+
+3.2 Transmit and window growth
+------------------------------
+
+A transmit is granted only when every active receiver has acknowledged every
+PSN up to next - W. This is the AND over the active receivers of the 65 - W
+slots starting at slot(next), which hold the PSNs from next - 64 to next - W.
+The test reads the merged word in the update stage, after the same-group
+bypass, so it sees every earlier event of the group. A granted transmit clears
+slot(next) for each active receiver, increments next and increments the grant
+count. When the grant count reaches W it returns to 0, and W grows by 1 if it
+is below 64. A refused transmit changes only the refused counter, and its
+credit has the refused bit set. The receiver and PSN fields of a transmit are
+ignored.
+
+3.3 ACK
+-------
+
+An ACK from receiver r for PSN p sets the bits of r for every PSN from
+next - 64 to p, provided p is in window. An ACK whose PSN is not in window is
+ignored as a whole and counted, because its bits would fall on the slots of
+live packets or of packets not yet sent.
+
+3.4 NACK
+--------
+
+A NACK from receiver r carries p, the highest PSN that r has seen, and a loss
+bitmap b in which bit i describes PSN p - i. A NACK whose p is not in window
+is ignored as a whole and counted. Otherwise, for each i from 0 to 63 with
+q = p - i in window, b[i] = 0 sets the bit of r for q and b[i] = 1 marks q
+lost. A NACK never changes a bit above p.
+
+After the update, a retransmit request is made for the lost PSNs from the base
+to next - 1, using the base after the update. Its first PSN is the lowest such
+PSN, and mask bit j is 1 when PSN first + 1 + j is also lost and below next. A
+NACK yields at most one request, and none when no lost PSN lies from the base
+to next - 1. Lost PSNs beyond the mask are requested by a later NACK or
+expiry. Lost PSNs below the base were acknowledged by every active receiver
+and are never requested.
+
+3.5 CNP
+-------
+
+A CNP halves W, rounding down and never below 1, and sets the grant count to
+0. Its receiver and PSN fields are ignored.
+
+3.6 Expiry
+----------
+
+An expiry is a pseudo-event issued by the timer walker. It carries the guarded
+PSN g and the retry count c of the timer entry, and it changes no bit of the
+bitmap. It is decided as below.
+
+* When nothing is outstanding (base = next), the timer is disarmed.
+* When g equals the base, a retransmit request is made with first = base. Mask
+  bit j is 1 when PSN base + 1 + j is below next and some active receiver
+  has not acknowledged it. The timer then backs off with retry
+  min(c + 1, 7).
+* When g is any other PSN, nothing is written, because progress has re-armed
+  the timer since the entry was read.
+
+3.7 Configuration and group read
+--------------------------------
+
+A configuration write is a pseudo-event. It sets next to the start PSN, W to
+the given value (0 reads as 1 and values above 64 read as 64), and the mask
+and active flag as given. It clears the grant count and both group counters,
+sets all 1,024 bitmap bits of the group to 1 and disarms the timer. Mask bits
+for receivers numbered RECEIVERS and above are stored as 0. A group read is a
+pseudo-event that reads the sequence entry and writes nothing. Both are
+answered to the ring node, and neither yields a credit.
+
+3.8 Credits, drops and counters
+-------------------------------
+
+Every transmit, ACK, NACK and CNP to an active group yields exactly one
+credit. This includes refused transmits and ignored ACKs and NACKs, whose
+credit shows the unchanged state. An expiry to an active group also yields one
+credit. Events to an inactive group are dropped and counted, and yield no
+credit, request or timer write. An expiry to an inactive group writes nothing
+and is not counted as a drop.
+
+The sequence entry counts refused transmits and ignored ACKs and NACKs for its
+group. The top counts accepted events, credits, requests, nominated expiries,
+drops, refused transmits and ignored ACKs and NACKs for the whole block.
+
+4. Timers
+=========
+
+4.1 Walker
+----------
+
+The timer macro holds one entry per group, in the row of its group number. The
+walker reads one entry per slot in group order and wraps after group 2047. The
+11-bit lap counter (now) increments at every wrap. A lap takes 4,096 cycles
+(3.50 us) when no timer write delays the walker.
+
+The timeout T is the TIMEOUT register in laps, where 0 acts as 1 and values
+above 1023 act as 1023. The default of 28 laps is 97.9 us. An entry is due
+when it is armed and (now - deadline) mod 2^11 < 1024, so a deadline at most
+1023 laps ahead is never taken as already passed. An armed entry becomes due
+between T - 1 and T + 1 laps after it was written, depending on where the
+walker stood.
+
+A due entry is nominated unless its group is already in the outstanding-expiry
+table. Its group, guard and retry count enter the nomination FIFO, and its
+group enters the table. The table has 8 entries. The walker stays on an entry
+while the nomination FIFO or the table is full. The walker starts only after
+the clear sequence (section 10) and never writes.
+
+4.2 Timer writes
+----------------
+
+Every timer write comes from the slice that owns the group and is decided in
+the result stage. The three operations are listed below.
+
+============  =====  ===========  =================================  =========
+Operation     Armed  Retry        Deadline                           Guard
+============  =====  ===========  =================================  =========
+disarm        0      0            0                                  0
+arm           1      0            now + T                            new base
+back off      1      min(c+1, 7)  now + min(T << retry, 1023)        base
+============  =====  ===========  =================================  =========
+
+The operation of an issue is chosen by the first row of the table below that
+applies.
+
+=========================================================  ==================
+Case                                                       Timer write
+=========================================================  ==================
+configuration write                                        disarm
+event to an active group leaves nothing outstanding        disarm
+event makes progress (base after differs from base         arm
+before), or a granted transmit found nothing outstanding
+expiry finds nothing outstanding                           disarm
+expiry guards the current base                             back off, with a
+                                                           request
+expiry guards any other PSN                                none
+=========================================================  ==================
+
+A group with steady progress is re-armed by its own events and never
+nominated, so only a real loss costs a slot. The base before an event comes
+from the per-slot AND registered in the update stage.
+
+Timer writes enter a timer write queue in the order they are decided, and the
+queue has priority over the walker's reads. The timer macro performs one
+access per cycle. At most two issues are made per slot (section 6.1), so at
+most two writes are decided per slot, and the walker loses a slot only when
+both fall in one.
+
+4.3 Outstanding expiries
+------------------------
+
+A group leaves the outstanding-expiry table when its slice has reported the
+expiry decided (``sl_tmr_done``) and every timer write decided up to then has
+been written to the timer macro. The release passes through the timer write
+queue behind those writes and takes effect in the cycle after the last of
+them. A walker read is decided in the cycle after it, against the table as it
+stands then. A read taken before the back-off write of an expiry therefore
+finds the group still in the table, and one timer entry never yields a second
+expiry until the first has been applied.
+
+A nomination that was read before a progress write can still reach the slice.
+The rules of section 3.6 then find the guard stale or nothing outstanding, and
+the nomination costs one slot and writes at most a disarm.
+
+5. Slice pipeline
+=================
+
+5.1 Slots and SRAM schedule
+---------------------------
+
+A slot is two cycles. A free-running phase bit, reset to 0, marks the first
+cycle of every slot and is shared by the top and the four slices. A slice
+takes at most one issue per slot and never stalls an issue once it has
+entered. Every SRAM is single-ported. Reads happen on the odd edges of the
+table below and writes on the even edges, so each macro serves one read and
+one write per slot.
+
+Bit 0 of the group selects one of two banks and bits 8:1 select the row. An
+issue reads the eight bitmap macros and the sequence macro of its bank, and
+writes back those it changes. The eight bitmap macros of a bank deliver the
+group's 1,024-bit word (16 receivers x 64 slots), and the bank select feeds
+both banks into one scan and minimum tree.
+
+5.2 Stages
+----------
+
+The stages are listed below. Edge 1 ends the cycle in which ``evt_valid`` and
+``evt_ready`` are both high (cycle 0), and edge n ends cycle n - 1.
+
+====  =====================  ==============================================
+Edge  Register               Work in the cycle before the edge
+====  =====================  ==============================================
+1     top input              capture of ``evt_data``
+2     slice issue            transfer to the slice, pseudo-event select,
+                             same-group compare
+3     SRAM read              address and enable to 18 macros
+4     read data              macro access, bank select
+5     update U               same-group bypass, window test, update of
+                             bitmap and sequence entry
+6     first zero             offset of each receiver's first 0 bit, U
+                             written back to the SRAM on this edge
+7     minimum, first half    16 offsets to 4
+8     base                   4 offsets to 1, base PSN
+9     slice results          credit, status, retransmit request, timer
+                             write, expiry done, ring answer
+10    credit merge           top, FIFO per slice and round robin
+11    credit output          ``crd_valid`` and ``crd_data``
+====  =====================  ==============================================
+
+All results of one issue leave the slice in the same cycle, after edge 9.
+
+5.3 Same-group bypass and the U loop
+------------------------------------
+
+An issue that follows its predecessor for the same group by exactly one slot
+reads the SRAM at its edge 3, which is the predecessor's edge 5, one edge
+before the predecessor's write lands. Its update then selects the
+predecessor's U register in place of the read data. An issue two or more slots
+later reads after the write, so this one-slot bypass is the only bypass of the
+pipeline. Every stored field of an issue is computed in the cycle before
+edge 5. The only same-group feedback loop therefore runs from U through the
+bypass multiplexer, the window test and the update back to U. It is timed as a
+one-cycle path with no multicycle exception.
+
+The bypass select is a group compare registered at edge 2. It is replicated
+for each receiver lane because it fans out across 1,024 bits. The update stage
+also registers the per-slot AND of the merged word before the update. Its
+first zero gives the base before the issue, which the result stage compares
+with the new base to detect progress.
+
+5.4 Credit latency
+------------------
+
+An event accepted in cycle 0 has its credit on ``crd_valid`` and ``crd_data``
+in cycle 11. That is one cycle inside the specification's limit of 12 cycles.
+When two slices produce a credit in the same cycle, one of them waits one
+cycle, so every credit leaves within 12 cycles. No stage may be added to this
+path without removing another.
+
+6. Top
+======
+
+6.1 Admission and pseudo-events
+-------------------------------
+
+The input register accepts at most one event per slot, always in the same
+phase, so ``evt_ready`` is never high in two consecutive cycles. With
+``evt_valid`` held high and no other limit, one event is accepted every two
+cycles. ``evt_ready`` is low in the following cases:
+
+* during core reset and the clear sequence,
+* while any retransmit queue lacks a free entry for every request that issues
+  in flight could still make,
+* in a slot that a pseudo-event takes for itself.
+
+An issue that can make a request (a NACK or an expiry) reserves an entry of its
+slice's queue when it is accepted or issued. The reservation is released when
+its request is written or when the slice decides it without one.
+Pseudo-events reserve entries exactly as events do, and an expiry waits in the
+nomination FIFO until its slice's queue can take its request.
+
+Expiry nominations and ring requests to groups are pseudo-events. They wait in
+separate queues and alternate when both can issue, so a ring request never
+waits behind an expiry that lacks a queue entry. A pseudo-event is issued in a
+slot with an event for another slice, or in a slot with no event. One that has
+waited 256 slots takes the next slot for itself, with ``evt_ready`` low, and
+the next such slot comes at least 256 slots later. At most two issues are
+therefore made per slot, one event and one pseudo-event.
+
+6.2 Throughput
+--------------
+
+A minimum RoCEv2 acknowledgment takes 86 byte times on the wire (a 66-byte
+frame with preamble and gap), so a 400 Gb/s port carries at most 581.4 M of
+them per second. The rates are compared below.
+
+=========================================  ==================  ============
+Case                                       Events per second   Cycles/event
+=========================================  ==================  ============
+slots at 0.854 ns, one event per slot      585.5 M             2.000
+one slot in 256 taken by a pseudo-event    583.2 M             2.008
+minimum-size acknowledgments at 400 Gb/s   581.4 M             2.014
+=========================================  ==================  ============
+
+The slot rate is 0.70% above the acknowledgment rate. A pseudo-event costs a
+slot only when 256 slots passed without a chance to share one, so traffic
+without loss or configuration keeps every slot.
+
+6.3 Credit merge
+----------------
+
+Each slice's credits enter a FIFO of 4 entries, and the merge sends one credit
+per cycle, taking the slices in round-robin order. Credits carry no ready, and
+``crd_valid`` may be high in every cycle. An event and a pseudo-event issued in
+the same slot to two slices produce two credits in one cycle, and they leave
+in consecutive cycles. Credits of one group leave in the order of its events.
+Across groups the order is free.
+
+6.4 Retransmit queues
+---------------------
+
+Each slice has its own queue, a fakeram_256x64 FIFO of 256 requests with a
+small register FIFO at its output, written and read on alternate edges. The
+output takes the four queues in round-robin order. ``rtx_ready`` is registered
+at the east edge, and a two-entry output buffer there absorbs the one-cycle lag
+so that ``rtx_data`` holds while ``rtx_ready`` is low. Requests of one group
+leave in the order they were made.
+
+6.5 Register ring node
+----------------------
+
+The ring node runs on ``ring_clk``. A request with hop count 0 is taken by the
+node. A request with a hop count above 0 is forwarded with the hop count
+decremented, and responses are forwarded unchanged. Forwarding delays each
+word by one cycle. The node takes one request at a time and answers a request
+for itself that arrives while one is executing with an error response.
+
+A taken request crosses to the core through a synchronized handshake. Its
+fields are held stable until the core has acknowledged it, so only the request
+and acknowledge flags pass through synchronizers. The core executes register
+accesses directly and group accesses as pseudo-events (section 3.7), and
+returns the data and status the same way. The node then sends a response frame
+with kind 2 or 3, hop count 0, and the tag and address of the request. A frame
+that starts to arrive while the node sends its response is held in a
+one-frame buffer and forwarded after it. The register map is given in the
+interface specification.
+
+6.6 Counters
+------------
+
+The top holds the 32-bit counters of the register map. They wrap, and a core
+reset clears them. A ring read returns the value at some cycle while the
+read executes.
+
+7. Memory map
+=============
+
+Every macro sits behind a wrapper (rmc_sram_256x128, rmc_sram_256x64,
+rmc_sram_2048x39) with a chip enable, a write enable, and read data valid in
+the cycle after a read. The wrappers carry simulation models of their own,
+because the kit's models OR the write data into the array. The contents are
+listed below.
+
+========================  =======  ========================================
+Memory                    Macros   Row contents
+========================  =======  ========================================
+slice bitmap, bank b      8 each   macro k, row = group bits 8:1 of the
+                                   groups with bit 0 = b. Bits 63:0 hold
+                                   receiver 2k and bits 127:64 receiver
+                                   2k + 1, bit s of each half for slot s.
+slice sequence, bank b    1 each   sequence entry (section 2.4), same row
+top timer                 1        timer entry (section 2.5), row = group
+top retransmit queue i    4        FIFO of requests from slice i
+                                   (section 2.3)
+========================  =======  ========================================
+
+A slice event reads 9 x 128 = 1,152 bits from one bank. The 18 slice macros
+cover 18 x 16.72 x 84.0 = 25,281 um2.
+
+8. Protocol models
+==================
+
+.. include:: protocol_models.rst
+
+9. Clocks, modes and constraints
+================================
+
+9.1 Clocks
+----------
+
+The clocks are listed below. Uncertainty is 25 ps for setup and 8 ps for hold
+on every clock in every mode.
+
+============  ===================  =====================  ===================
+Clock         Period, func modes   Period, shift modes    Relation
+============  ===================  =====================  ===================
+clk           0.854 ns (1.17 GHz)  10 ns                  root of the tree
+ring_clk      10 ns                10 ns                  asynchronous to clk
+============  ===================  =====================  ===================
+
+9.2 Modes and derates
+---------------------
+
+Each level has one constraint set for four sign-off modes, which differ in
+case analysis and derates. The modes are listed below.
+
+============  ===================  =============  ============  ===========
+Mode          scan_en, test_mode   Cell derate    Net derate    Corners
+                                   late / early   late / early
+============  ===================  =============  ============  ===========
+func          0, 0                 1.113 / 0.95   1.05 / 0.95   SS, TT, FF
+func_fresh    0, 0                 1.05 / 0.95    1.05 / 0.95   SS, FF
+shift         1, 1                 1.113 / 0.95   1.05 / 0.95   SS, TT, FF
+shift_fresh   1, 1                 1.05 / 0.95    1.05 / 0.95   SS, FF
+============  ===================  =============  ============  ===========
+
+The late factor 1.113 is the 5% OCV times the 6% aging derate (1.05 x 1.06).
+It applies to every cell, the clock path included, so the FF corner of the
+aged modes checks hold with clock-path cells 6% late. The SRAM timing views
+are typical only, so the macros take 1.166 late (1.10 x 1.06) in the aged
+modes, 1.10 late in the fresh modes and 0.90 early in all. The 218 ps access
+time of a fakeram_256x128 is therefore timed as 254 ps in the aged modes,
+which leaves 854 - 25 - 254 = 575 ps of the read-data cycle for the lane wire,
+the bank select and the register setup.
+Timing figures that rest on these views are estimates. The slow corner is SS
+at 0.63 V and 100 C.
+
+9.3 Port budgets
+----------------
+
+Top port delays are counted from the clock at the registers of the
+neighboring blocks, which share the clock root and its 650 ps insertion delay.
+Every minimum delay is 0. Inputs are driven by BUFx2_ASAP7_75t_R, outputs
+drive 4 fF, and credits and retransmit requests drive 8 fF. Every output is
+driven straight from a register. The budgets in the functional modes are
+listed below with the time left inside the block (period less delay and setup
+uncertainty).
+
+=======================================  ==========  ====================
+Ports                                    Delay       Left inside
+=======================================  ==========  ====================
+``evt_valid``, ``evt_data`` (in)         340 ps      489 ps
+``evt_ready`` (out)                      340 ps      489 ps
+``crd_valid``, ``crd_data`` (out)        385 ps      444 ps
+``rtx_valid``, ``rtx_data`` (out)        470 ps      359 ps
+``rtx_ready`` (in)                       470 ps      359 ps
+``ring_*`` (in and out, ring_clk)        4 ns        5.975 ns
+``scan_in``, ``scan_out`` (shift modes)  4 ns        5.975 ns
+=======================================  ==========  ====================
+
+The input registers sit at the west end of the west channel and the output
+registers at the east end of the east channel, so each budget covers only a
+short wire. A retransmit output register in the spine would have about 30 ps
+to spare after 245 um of channel wire.
+
+Slice port budgets follow from the top floorplan. An issue leaves the top's
+input register at the west end of the west channel and passes the pseudo-event
+select in the spine, and the farthest slice pin is about 430 um away. A result
+leaves a register beside the slice pins and crosses up to 150 um of spine. The
+slice therefore gets the budgets below in the functional modes, and 4 ns on
+its scan ports in the shift modes.
+
+=============================================  ==========  ================
+Slice ports                                    Delay       Left inside
+=============================================  ==========  ================
+``sl_evt_*`` (in)                              400 ps      429 ps
+``sl_evt_ready``, ``sl_crd_*``, ``sl_rtx_*``,  550 ps      279 ps
+``sl_tmr_*`` (out)
+=============================================  ==========  ================
+
+Flat timing across the two levels checks these budgets.
+
+9.4 Transitions and cell mix
+----------------------------
+
+Maximum transition is 60 ps on clock nets and 120 ps on data nets at every
+corner. SLVT cells make up at most 35% of the instances of each level.
+
+9.5 Timing exceptions
+---------------------
+
+The design has three kinds of timing exception, each for the reason given.
+
+* ``clk`` and ``ring_clk`` are asynchronous clock groups. Every crossing passes
+  a flag through an rmc_sync two-flop synchronizer, and the data that goes
+  with the flag is held stable until the flag has been acknowledged.
+* Paths from ``rst_n`` and ``ring_rst_n`` are false. Both assert
+  asynchronously into an rmc_reset_sync, and the release is timed from its
+  output flop.
+* ``scan_en`` and ``test_mode`` are set by case analysis in each mode, because
+  they are static in operation.
+
+There is no multicycle path.
+
+10. Resets
+==========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through an rmc_reset_sync wrapper in two flops. The wrapper holds the
+only asynchronously reset flop of the design (DFFASRHQNx1), because the kit's
+scan flops have none. All other logic resets synchronously from its output,
+so the clock must run while reset is low. Each reset must stay low for at
+least two cycles of its clock. Every slice synchronizes the top's core reset
+again in its own rmc_reset_sync. In the shift modes ``test_mode`` bypasses the
+synchronizers, so the reset pins control the logic directly.
+
+A core reset (``rst_n``) alone does the following.
+
+* Every core register returns to its reset value, including TIMEOUT,
+  GROUP_MASK and the counters.
+* Queues, FIFOs and the outstanding-expiry table are emptied.
+* ``crd_valid`` and ``rtx_valid`` are low from the first ``clk`` edge after
+  ``rst_n`` falls.
+* After the release, a clear sequence writes every sequence entry inactive
+  (256 cycles, both banks of every slice together) and every timer entry
+  disarmed (2,048 cycles, in the top). ``evt_ready`` stays low until both have
+  ended, at most 2,100 cycles after ``rst_n`` rises, and the walker starts
+  then. Bitmap rows are left as they are, because a configuration write sets
+  them before a group is used.
+* The ring node keeps forwarding. A ring request executing in the core is
+  answered with error, and requests taken during reset and clear are answered
+  with error.
+
+A ring reset (``ring_rst_n``) alone does the following.
+
+* The ring node returns to idle and frames inside it are lost.
+  ``ring_out_valid`` is low, and ``ring_in_valid`` is ignored during reset.
+* The core keeps running. A request that the node had taken is still executed
+  by the core, and its response is dropped.
+* Core registers keep their values.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+11. Scan and clock gating
+=========================
+
+The design is fully scanned with mux-D scan flops, swapped in and stitched by
+script after the floorplan. A chain holds at most 1,000 flops and never mixes
+clock domains. The chains are listed below.
+
+=====  ======================  ==============================================
+Level  Ports                   Chains
+=====  ======================  ==============================================
+slice  scan_in[7:0]            8 chains on clk
+top    scan_in[8i+7:8i]        slice i (i = 0 to 3), passed straight through
+top    scan_in[38:32]          7 chains on clk
+top    scan_in[39]             1 chain on ring_clk
+=====  ======================  ==============================================
+
+Both clocks shift at 100 MHz. The macros and the flops of the reset
+synchronizers are outside the chains.
+
+Clock gates are rmc_clock_gate wrappers around ICGx2_ASAP7_75t_R. Either
+``scan_en`` or ``test_mode`` holds every gate open through its SE pin. Each
+slice gates its own clock with a root gate near its clock pin. The gate is
+enabled while an issue arrives or is in flight and during the clear sequence,
+and the few registers that form the enable run on the ungated clock. Synthesis
+adds enable-based gates on the pipeline registers. While the block is idle,
+only the timer walker, the input stage and the ring node run in the top.
+
+12. Floorplan
+=============
+
+12.1 Slice
+----------
+
+Each slice is a near-square block of about 245 x 214 um. The 18 macros cover
+25,281 um2, and the cells are estimated at 7,200 um2 (60,000 instances at
+0.12 um2). At 62% utilization, counted as cells and macros over the core,
+this needs 32,481 / 0.62 = 52,389 um2, and 245 x 214 um gives 52,430 um2.
+The first synthesis replaces the cell estimate.
+
+The slice is laid out as eight receiver lanes. Each lane holds the bank 0 and
+bank 1 macros of one receiver pair, upright, with their pin edges facing a
+shared logic column of about 19 um. The column holds the bank select, bypass,
+update register and first-zero logic of the two receivers. Four lanes and one
+sequence macro with its own logic column run along the north edge, and the
+other four lanes and sequence macro along the south edge. A row is therefore
+nine macros (9 x 16.72 = 150.5 um) and five logic columns (95 um), 245 um in
+all. The two rows of 84 um macros leave a centre band of 214 - 168 = 46 um,
+which holds the issue stage, the minimum tree and the result stage. The band
+reaches the slice's pin edge, which faces the top spine.
+
+Every macro stands upright (R0, MY, MX or R180) with its pin edge toward its
+logic column. A macro turned by 90 degrees would put its M4 pins along the M4
+direction, and the centre band is too narrow for an upright 84 um macro.
+
+12.2 Top
+--------
+
+The top places the four slices in two columns of two. A central spine of
+80 um between the columns holds the top logic and its five macros, standing
+upright. Every slice faces the spine with its pin edge, and the slices of the
+east column are mirrored about the vertical axis. Because the slices are
+identical, their positions are interchangeable. The two slices of a column
+are 12 um apart. Events and the ring reach the spine through the channel
+between the two west slices, and credits and retransmit requests leave
+through the channel between the two east slices.
+
+The outline follows from these parts.
+
+* Width: 2 x 245 + 80 = 570 um.
+* Height: 2 x 214 + 12 = 440 um, an aspect ratio of 1.30.
+* Spine: 80 x 440 = 35,200 um2 holding 6,196 um2 of macros
+  (4 x 16.72 x 42.0 and 20.33 x 166.6) and 4,200 um2 of cells (35,000 at
+  0.12 um2), 30% of its area.
+
+No plain channel is wider than 12 um.
+
+The slice and top outlines are fixed from these figures at RTL freeze, and the
+commit that declares it is recorded on the line below.
+
+RTL freeze: not yet declared.
+
+12.3 Layers and pins
+--------------------
+
+The layers are assigned as below.
+
+==============  ===========================================  ================
+Use             Slice                                        Top
+==============  ===========================================  ================
+signals         M1 to M6                                     M1 to M7
+clock trunk     M5 and M6, from the clock pin to the first   M6 and M7
+                branch
+power           M1 and M2 rails, M5 and M6 straps, pins on   M8 and M9
+                M6                                           straps, joined
+                                                             to slice pins
+                                                             through M7
+==============  ===========================================  ================
+
+The top pins sit on the edges listed below.
+
+======  ============================================  =====================
+Edge    Ports                                         Placement
+======  ============================================  =====================
+west    ``clk``, ``rst_n``, ``evt_*``, ``ring_*``     mouth of the west
+        (168 pins)                                    channel, M4 and M6
+east    ``crd_*``, ``rtx_*`` (131 pins)               mouth of the east
+                                                      channel, M4 and M6
+south   ``test_mode``, ``scan_en``, ``scan_in``,      across the spine,
+        ``scan_out`` (82 pins)                        M5 and M7
+======  ============================================  =====================
+
+A 12 um channel mouth offers 250 tracks on M4 and 187 on M6, so at two-track
+spacing it holds 125 + 93 = 218 pins. The same 437 tracks carry the channel's
+wires. The slice has 333 pins, all on its spine-facing edge within the centre
+band. At four-track spacing the 46 um band holds 239 pins on M4 and 179 on M6,
+418 in all.
+
+13. Clock tree
+==============
+
+The core clock tree is budgeted from the top clock pin at 650 ps of insertion
+delay and 120 ps of skew over every register of the top and the four slices,
+so every register's insertion delay lies from 530 to 650 ps. The clock pin is
+at the mouth of the west channel. The top trunk runs 285 um along the channel
+on M6 to the centre of the spine and branches there to the four slice clock
+pins, each 153 um further (40 um across the spine and 113 um to the middle of
+the centre band). Every slice pin is thus 438 um of trunk from the clock pin.
+The budget is split at the slice clock pin as below.
+
+==========================================  =================  ===========
+Segment                                     Insertion          Skew
+==========================================  =================  ===========
+top clock pin to each slice clock pin       230 to 250 ps      20 ps
+slice clock pin to every slice register     300 to 400 ps      100 ps
+top clock pin to every top register         530 to 650 ps
+all registers                               530 to 650 ps      120 ps
+==========================================  =================  ===========
+
+Inside the slice the root gate sits on the M5 and M6 trunk near the clock pin,
+and the trunk runs to the first branch in the centre band. Transitions on the
+trunk must stay within 60 ps, so the gate and the trunk buffers are sized for
+the trunk load. ``ring_clk`` drives only the ring node and its synchronizers
+and has no insertion target.
+
+14. Power and IR drop
+=====================
+
+Standard-cell idle power must stay within 15% of full-load power at each
+level. Idle means link up, no events, ring quiet and timers walking. Full load
+is the sustained workload of the testbench, which also gives the activity for
+the power analysis.
+
+The static IR-drop limit of 3% per rail is shared as 1.5% inside the slice
+and 1.5% in the top grid, because a slice cell sees the top's drop at the
+slice power pins plus the slice's own drop. SRAM power for IR analysis is
+2.5 mW per fakeram_256x128, 1.5 mW per fakeram_256x64 and 2 mW for the
+fakeram7_2048x39. The top's analysis gives each slice 45 mW of SRAM
+(18 x 2.5 mW) plus the slice's measured full-load cell power, and adds its
+own 8 mW of SRAM (4 x 1.5 + 2 mW) and its cells. The SRAM figures are
+estimates given by the specification.
