@@ -1,0 +1,19 @@
+// ============================================================================
+// rmc_clock_gate.sv : integrated clock gate wrapper
+// ============================================================================
+
+module rmc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_R u_gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,35 @@
+// ============================================================================
+// fakeram7_2048x39.v : simulation model of the fakeram7_2048x39 macro
+// ============================================================================
+
+module fakeram7_2048x39 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [38:0]  rd_out;
+  input      [10:0]  addr_in;
+  input              we_in;
+  input      [38:0]  wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [38:0] mem [0:2047];
+
+  // Plain write in place of the kit model's OR into the array
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+  end
+
+  // Read data holds while the macro is idle or writing
+  always @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
