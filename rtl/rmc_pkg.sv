@@ -97,4 +97,39 @@ package rmc_pkg;
   localparam int STATUS_REFUSED = 1;
   localparam int STATUS_IGNORED = 2;
 
+  // ---------------------------------------------------------------------------
+  // Slice issue argument (sl_evt_bitmap) for pseudo-events
+  // ---------------------------------------------------------------------------
+  localparam int CFG_WINDOW_LSB      = 0;
+  localparam int CFG_ACTIVE_BIT      = 7;
+  localparam int CFG_MASK_LSB        = 8;
+  localparam int EXPIRY_RETRY_LSB    = 0;
+  localparam int READ_COUNTERS_BIT   = 0;
+
+  // ---------------------------------------------------------------------------
+  // Register ring frames and register map
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0]  RING_READ        = 2'd0;
+  localparam logic [1:0]  RING_WRITE       = 2'd1;
+  localparam logic [1:0]  RING_OK          = 2'd2;
+  localparam logic [1:0]  RING_ERROR       = 2'd3;
+
+  localparam logic [15:0] REG_ID           = 16'h0000;
+  localparam logic [15:0] REG_STATUS       = 16'h0001;
+  localparam logic [15:0] REG_TIMEOUT      = 16'h0002;
+  localparam logic [15:0] REG_GROUP_MASK   = 16'h0003;
+  localparam logic [15:0] REG_EVENTS       = 16'h0010;
+  localparam logic [15:0] REG_CREDITS      = 16'h0011;
+  localparam logic [15:0] REG_RETRANSMITS  = 16'h0012;
+  localparam logic [15:0] REG_EXPIRIES     = 16'h0013;
+  localparam logic [15:0] REG_DROPPED      = 16'h0014;
+  localparam logic [15:0] REG_REFUSED      = 16'h0015;
+  localparam logic [15:0] REG_IGNORED      = 16'h0016;
+  localparam logic [3:0]  REG_GROUP_PAGE   = 4'h1;
+  localparam logic [3:0]  REG_COUNTER_PAGE = 4'h2;
+
+  localparam logic [31:0] ID_VALUE         = 32'h524D4301;
+  localparam logic [10:0] TIMEOUT_RESET    = 11'd28;
+  localparam logic [15:0] MASK_RESET       = 16'hFFFF;
+
 endpackage

@@ -1,0 +1,415 @@
+// ============================================================================
+// calella_rmc.sv : reliable-multicast tracker top level
+// ============================================================================
+
+module calella_rmc
+  import rmc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         evt_valid,
+  output logic         evt_ready,
+  input  logic [127:0] evt_data,
+
+  output logic         crd_valid,
+  output logic [63:0]  crd_data,
+
+  output logic         rtx_valid,
+  input  logic         rtx_ready,
+  output logic [63:0]  rtx_data,
+
+  input  logic         ring_clk,
+  input  logic         ring_rst_n,
+  input  logic         ring_in_valid,
+  input  logic [15:0]  ring_in_data,
+  output logic         ring_out_valid,
+  output logic [15:0]  ring_out_data,
+
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [39:0]  scan_in,
+  output logic [39:0]  scan_out
+);
+
+  // ---------------------------------------------------------------------------
+  // Resets and slot phase
+  // ---------------------------------------------------------------------------
+  logic core_reset_n;
+  logic ring_reset_n;
+  logic phase;
+
+  rmc_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_n)
+  );
+
+  rmc_reset_sync u_ring_reset (
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_reset_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      phase <= 1'b0;
+    else
+      phase <= !phase;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Top chains
+  // ---------------------------------------------------------------------------
+  // Chains are stitched after placement, so the top's own bits are tied here.
+  logic unused_scan;
+
+  assign unused_scan = ^scan_in[TOP_SCAN-1:SLICES*SLICE_SCAN];
+  assign scan_out[TOP_SCAN-1:SLICES*SLICE_SCAN] = '0;
+
+  // ---------------------------------------------------------------------------
+  // Slice interface
+  // ---------------------------------------------------------------------------
+  logic [SLICES-1:0]       sl_evt_valid;
+  logic [SLICES-1:0][2:0]  sl_evt_kind;
+  logic [SLICES-1:0][8:0]  sl_evt_group;
+  logic [SLICES-1:0][3:0]  sl_evt_receiver;
+  logic [SLICES-1:0][23:0] sl_evt_psn;
+  logic [SLICES-1:0][63:0] sl_evt_bitmap;
+  logic [SLICES-1:0]       sl_evt_ready;
+  logic [SLICES-1:0]       sl_crd_valid;
+  logic [SLICES-1:0][63:0] sl_crd_data;
+  logic [SLICES-1:0][2:0]  sl_crd_status;
+  logic [SLICES-1:0]       sl_crd_stat_valid;
+  logic [SLICES-1:0]       sl_crd_read_valid;
+  logic [SLICES-1:0][31:0] sl_crd_read_data;
+  logic [SLICES-1:0]       sl_rtx_valid;
+  logic [SLICES-1:0][63:0] sl_rtx_data;
+  logic [SLICES-1:0]       sl_tmr_valid;
+  logic [SLICES-1:0][1:0]  sl_tmr_op;
+  logic [SLICES-1:0][8:0]  sl_tmr_group;
+  logic [SLICES-1:0][23:0] sl_tmr_psn;
+  logic [SLICES-1:0][2:0]  sl_tmr_retry;
+  logic [SLICES-1:0]       sl_tmr_done;
+
+  // ---------------------------------------------------------------------------
+  // Core ready
+  // ---------------------------------------------------------------------------
+  logic timer_clear_done;
+  logic core_ready;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      core_ready <= 1'b0;
+    else
+      core_ready <= timer_clear_done && (&sl_evt_ready);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Event input and issue
+  // ---------------------------------------------------------------------------
+  logic                    event_accepted;
+  logic [SLICES-1:0][8:0]  queue_used;
+  logic                    nominate_valid;
+  logic [10:0]             nominate_group;
+  logic [23:0]             nominate_psn;
+  logic [2:0]              nominate_retry;
+  logic                    nominate_pop;
+  logic                    expiry_nominated;
+  logic                    group_valid;
+  logic [2:0]              group_kind;
+  logic [10:0]             group_id;
+  logic [23:0]             group_psn;
+  logic [23:0]             group_bitmap;
+  logic                    group_taken;
+
+  rmc_issue u_issue (
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .phase           (phase),
+    .core_ready      (core_ready),
+    .evt_valid       (evt_valid),
+    .evt_ready       (evt_ready),
+    .evt_data        (evt_data),
+    .accepted        (event_accepted),
+    .queue_used      (queue_used),
+    .nominate_valid  (nominate_valid),
+    .nominate_group  (nominate_group),
+    .nominate_psn    (nominate_psn),
+    .nominate_retry  (nominate_retry),
+    .nominate_pop    (nominate_pop),
+    .ring_valid      (group_valid),
+    .ring_kind       (group_kind),
+    .ring_group      (group_id),
+    .ring_psn        (group_psn),
+    .ring_bitmap     (group_bitmap),
+    .ring_taken      (group_taken),
+    .sl_evt_valid    (sl_evt_valid),
+    .sl_evt_kind     (sl_evt_kind),
+    .sl_evt_group    (sl_evt_group),
+    .sl_evt_receiver (sl_evt_receiver),
+    .sl_evt_psn      (sl_evt_psn),
+    .sl_evt_bitmap   (sl_evt_bitmap)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Slices
+  // ---------------------------------------------------------------------------
+  rmc_slice u_slice0 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[7:0]),
+    .scan_out          (scan_out[7:0]),
+    .sl_evt_valid      (sl_evt_valid[0]),
+    .sl_evt_kind       (sl_evt_kind[0]),
+    .sl_evt_group      (sl_evt_group[0]),
+    .sl_evt_receiver   (sl_evt_receiver[0]),
+    .sl_evt_psn        (sl_evt_psn[0]),
+    .sl_evt_bitmap     (sl_evt_bitmap[0]),
+    .sl_evt_ready      (sl_evt_ready[0]),
+    .sl_crd_valid      (sl_crd_valid[0]),
+    .sl_crd_data       (sl_crd_data[0]),
+    .sl_crd_status     (sl_crd_status[0]),
+    .sl_crd_stat_valid (sl_crd_stat_valid[0]),
+    .sl_crd_read_valid (sl_crd_read_valid[0]),
+    .sl_crd_read_data  (sl_crd_read_data[0]),
+    .sl_rtx_valid      (sl_rtx_valid[0]),
+    .sl_rtx_data       (sl_rtx_data[0]),
+    .sl_tmr_valid      (sl_tmr_valid[0]),
+    .sl_tmr_op         (sl_tmr_op[0]),
+    .sl_tmr_group      (sl_tmr_group[0]),
+    .sl_tmr_psn        (sl_tmr_psn[0]),
+    .sl_tmr_retry      (sl_tmr_retry[0]),
+    .sl_tmr_done       (sl_tmr_done[0])
+  );
+
+  rmc_slice u_slice1 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[15:8]),
+    .scan_out          (scan_out[15:8]),
+    .sl_evt_valid      (sl_evt_valid[1]),
+    .sl_evt_kind       (sl_evt_kind[1]),
+    .sl_evt_group      (sl_evt_group[1]),
+    .sl_evt_receiver   (sl_evt_receiver[1]),
+    .sl_evt_psn        (sl_evt_psn[1]),
+    .sl_evt_bitmap     (sl_evt_bitmap[1]),
+    .sl_evt_ready      (sl_evt_ready[1]),
+    .sl_crd_valid      (sl_crd_valid[1]),
+    .sl_crd_data       (sl_crd_data[1]),
+    .sl_crd_status     (sl_crd_status[1]),
+    .sl_crd_stat_valid (sl_crd_stat_valid[1]),
+    .sl_crd_read_valid (sl_crd_read_valid[1]),
+    .sl_crd_read_data  (sl_crd_read_data[1]),
+    .sl_rtx_valid      (sl_rtx_valid[1]),
+    .sl_rtx_data       (sl_rtx_data[1]),
+    .sl_tmr_valid      (sl_tmr_valid[1]),
+    .sl_tmr_op         (sl_tmr_op[1]),
+    .sl_tmr_group      (sl_tmr_group[1]),
+    .sl_tmr_psn        (sl_tmr_psn[1]),
+    .sl_tmr_retry      (sl_tmr_retry[1]),
+    .sl_tmr_done       (sl_tmr_done[1])
+  );
+
+  rmc_slice u_slice2 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[23:16]),
+    .scan_out          (scan_out[23:16]),
+    .sl_evt_valid      (sl_evt_valid[2]),
+    .sl_evt_kind       (sl_evt_kind[2]),
+    .sl_evt_group      (sl_evt_group[2]),
+    .sl_evt_receiver   (sl_evt_receiver[2]),
+    .sl_evt_psn        (sl_evt_psn[2]),
+    .sl_evt_bitmap     (sl_evt_bitmap[2]),
+    .sl_evt_ready      (sl_evt_ready[2]),
+    .sl_crd_valid      (sl_crd_valid[2]),
+    .sl_crd_data       (sl_crd_data[2]),
+    .sl_crd_status     (sl_crd_status[2]),
+    .sl_crd_stat_valid (sl_crd_stat_valid[2]),
+    .sl_crd_read_valid (sl_crd_read_valid[2]),
+    .sl_crd_read_data  (sl_crd_read_data[2]),
+    .sl_rtx_valid      (sl_rtx_valid[2]),
+    .sl_rtx_data       (sl_rtx_data[2]),
+    .sl_tmr_valid      (sl_tmr_valid[2]),
+    .sl_tmr_op         (sl_tmr_op[2]),
+    .sl_tmr_group      (sl_tmr_group[2]),
+    .sl_tmr_psn        (sl_tmr_psn[2]),
+    .sl_tmr_retry      (sl_tmr_retry[2]),
+    .sl_tmr_done       (sl_tmr_done[2])
+  );
+
+  rmc_slice u_slice3 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[31:24]),
+    .scan_out          (scan_out[31:24]),
+    .sl_evt_valid      (sl_evt_valid[3]),
+    .sl_evt_kind       (sl_evt_kind[3]),
+    .sl_evt_group      (sl_evt_group[3]),
+    .sl_evt_receiver   (sl_evt_receiver[3]),
+    .sl_evt_psn        (sl_evt_psn[3]),
+    .sl_evt_bitmap     (sl_evt_bitmap[3]),
+    .sl_evt_ready      (sl_evt_ready[3]),
+    .sl_crd_valid      (sl_crd_valid[3]),
+    .sl_crd_data       (sl_crd_data[3]),
+    .sl_crd_status     (sl_crd_status[3]),
+    .sl_crd_stat_valid (sl_crd_stat_valid[3]),
+    .sl_crd_read_valid (sl_crd_read_valid[3]),
+    .sl_crd_read_data  (sl_crd_read_data[3]),
+    .sl_rtx_valid      (sl_rtx_valid[3]),
+    .sl_rtx_data       (sl_rtx_data[3]),
+    .sl_tmr_valid      (sl_tmr_valid[3]),
+    .sl_tmr_op         (sl_tmr_op[3]),
+    .sl_tmr_group      (sl_tmr_group[3]),
+    .sl_tmr_psn        (sl_tmr_psn[3]),
+    .sl_tmr_retry      (sl_tmr_retry[3]),
+    .sl_tmr_done       (sl_tmr_done[3])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Credit merge
+  // ---------------------------------------------------------------------------
+  rmc_credit_merge u_credit_merge (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slice_valid (sl_crd_valid),
+    .slice_data  (sl_crd_data),
+    .crd_valid   (crd_valid),
+    .crd_data    (crd_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Retransmit queues
+  // ---------------------------------------------------------------------------
+  logic [SLICES-1:0]       queue_valid;
+  logic [SLICES-1:0]       queue_next_valid;
+  logic [SLICES-1:0][63:0] queue_head;
+  logic [SLICES-1:0]       queue_pop;
+
+  for (genvar i = 0; i < SLICES; i++) begin : g_rtx
+    logic [63:0] request;
+
+    // Group bits 10:9 are set here, because a slice does not know its position.
+    always_comb begin
+      request = sl_rtx_data[i];
+      request[RTX_GROUP_LSB+SLICE_GROUP_WIDTH +: 2] = 2'(i);
+    end
+
+    rmc_rtx_queue u_queue (
+      .clk             (clk),
+      .rst_n           (core_reset_n),
+      .write_phase     (phase),
+      .push            (sl_rtx_valid[i]),
+      .push_data       (request),
+      .pop             (queue_pop[i]),
+      .head_valid      (queue_valid[i]),
+      .next_head_valid (queue_next_valid[i]),
+      .head            (queue_head[i]),
+      .used            (queue_used[i])
+    );
+  end
+
+  rmc_rtx_output u_rtx_output (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .queue_valid (queue_valid),
+    .next_valid  (queue_next_valid),
+    .queue_head  (queue_head),
+    .queue_pop   (queue_pop),
+    .rtx_valid   (rtx_valid),
+    .rtx_data    (rtx_data),
+    .rtx_ready   (rtx_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Timer walker
+  // ---------------------------------------------------------------------------
+  logic [10:0] timeout;
+
+  rmc_timer_walker u_timer (
+    .clk            (clk),
+    .rst_n          (core_reset_n),
+    .phase          (phase),
+    .timeout        (timeout),
+    .tmr_valid      (sl_tmr_valid),
+    .tmr_op         (sl_tmr_op),
+    .tmr_group      (sl_tmr_group),
+    .tmr_psn        (sl_tmr_psn),
+    .tmr_retry      (sl_tmr_retry),
+    .tmr_done       (sl_tmr_done),
+    .nominate_valid (nominate_valid),
+    .nominate_group (nominate_group),
+    .nominate_psn   (nominate_psn),
+    .nominate_retry (nominate_retry),
+    .nominate_pop   (nominate_pop),
+    .nominated      (expiry_nominated),
+    .clear_done     (timer_clear_done)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Register ring
+  // ---------------------------------------------------------------------------
+  logic        ring_request;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic        ring_acknowledge;
+  logic        response_error;
+  logic [31:0] response_data;
+
+  rmc_ring_node u_ring_node (
+    .ring_clk         (ring_clk),
+    .rst_n            (ring_reset_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_request     (ring_request),
+    .request_write    (request_write),
+    .request_address  (request_address),
+    .request_data     (request_data),
+    .ring_acknowledge (ring_acknowledge),
+    .response_error   (response_error),
+    .response_data    (response_data)
+  );
+
+  rmc_ring_regs u_ring_regs (
+    .clk              (clk),
+    .rst_n            (core_reset_n),
+    .core_ready       (core_ready),
+    .ring_request     (ring_request),
+    .request_write    (request_write),
+    .request_address  (request_address),
+    .request_data     (request_data),
+    .ring_acknowledge (ring_acknowledge),
+    .response_error   (response_error),
+    .response_data    (response_data),
+    .timeout          (timeout),
+    .group_valid      (group_valid),
+    .group_kind       (group_kind),
+    .group_id         (group_id),
+    .group_psn        (group_psn),
+    .group_bitmap     (group_bitmap),
+    .group_taken      (group_taken),
+    .read_valid       (sl_crd_read_valid),
+    .read_data        (sl_crd_read_data),
+    .event_accepted   (event_accepted),
+    .credit_sent      (crd_valid),
+    .retransmit_sent  (rtx_valid && rtx_ready),
+    .expiry_nominated (expiry_nominated),
+    .stat_valid       (sl_crd_stat_valid),
+    .status           (sl_crd_status)
+  );
+
+endmodule
