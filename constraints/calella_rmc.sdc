@@ -1,0 +1,177 @@
+# ============================================================================
+# calella_rmc.sdc : top constraints for every mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Without SIGNOFF_MODE the flow reads the functional clocks with scan_en and
+# test_mode left free, so that shift paths get hold repair as well.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {flow func func_fresh shift shift_fresh}} {
+  error "calella_rmc.sdc: unknown mode $mode"
+}
+set shift [expr {$mode in {shift shift_fresh}}]
+set fresh [expr {$mode in {func_fresh shift_fresh}}]
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# ----------------------------------------------------------------------------
+# Clocks (ps, fF)
+# ----------------------------------------------------------------------------
+set core_period [expr {$shift ? 10000 : 854}]
+set ring_period 10000
+create_clock -name clk      -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+if {$fresh} {
+  set cell_late  1.05
+  set macro_late 1.10
+} else {
+  set cell_late  1.113
+  set macro_late 1.166
+}
+set_timing_derate -late  -cell_delay $cell_late
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -net_delay  1.05
+set_timing_derate -early -net_delay  0.95
+
+# SRAM views are typical only
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_2048x39}]
+set_timing_derate -late  -cell_delay $macro_late $srams
+set_timing_derate -early -cell_delay 0.90        $srams
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Static in every sign-off mode: low in the functional modes, high in shift,
+# which opens every clock gate and bypasses the reset synchronisers.
+if {$mode ne "flow"} {
+  set_case_analysis $shift [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Transition, drivers and loads
+# ----------------------------------------------------------------------------
+set_max_transition 120 [current_design]
+set_max_transition 60 -clock_path [all_clocks]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports -filter "direction == output" {crd_* rtx_*}]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+set event_budget      340
+set credit_budget     385
+set retransmit_budget 470
+set ring_budget       4000
+set scan_budget       [expr {$shift ? 4000 : 340}]
+
+# Events
+set event_inputs  [get_ports -filter "direction == input" evt_*]
+set event_outputs [get_ports -filter "direction == output" evt_*]
+set_input_delay  {*}$core -max $event_budget $event_inputs
+set_input_delay  {*}$core -min 0             $event_inputs
+set_output_delay {*}$core -max $event_budget $event_outputs
+set_output_delay {*}$core -min 0             $event_outputs
+
+# Credits
+set_output_delay {*}$core -max $credit_budget [get_ports crd_*]
+set_output_delay {*}$core -min 0              [get_ports crd_*]
+
+# Retransmit requests
+set retransmit_inputs  [get_ports -filter "direction == input" rtx_*]
+set retransmit_outputs [get_ports -filter "direction == output" rtx_*]
+set_input_delay  {*}$core -max $retransmit_budget $retransmit_inputs
+set_input_delay  {*}$core -min 0                  $retransmit_inputs
+set_output_delay {*}$core -max $retransmit_budget $retransmit_outputs
+set_output_delay {*}$core -min 0                  $retransmit_outputs
+
+# Register ring
+set ring_inputs  [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay  {*}$ring -max $ring_budget $ring_inputs
+set_input_delay  {*}$ring -min 0            $ring_inputs
+set_output_delay {*}$ring -max $ring_budget $ring_outputs
+set_output_delay {*}$ring -min 0            $ring_outputs
+
+# Scan, chain 39 on the ring clock and the rest on the core clock. The
+# functional modes time the scan ports like the events.
+set core_chains {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set ring_scan_in  [get_ports {scan_in[39]}]
+set ring_scan_out [get_ports {scan_out[39]}]
+set_input_delay  {*}$core -max $scan_budget $core_scan_in
+set_input_delay  {*}$core -min 0            $core_scan_in
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0            $core_scan_out
+set_input_delay  {*}$ring -max $scan_budget $ring_scan_in
+set_input_delay  {*}$ring -min 0            $ring_scan_in
+set_output_delay {*}$ring -max $scan_budget $ring_scan_out
+set_output_delay {*}$ring -min 0            $ring_scan_out
+
+# Test controls are static, so the flow only buffers them within one cycle
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Synthesis times the resets as plain inputs, because it leaves every enable
+# behind an exception without a clock gate.
+if {[info exists ::sdc_for_synthesis]} {
+  set_input_delay {*}$core -max 0 [get_ports rst_n]
+  set_input_delay {*}$core -min 0 [get_ports rst_n]
+  set_input_delay {*}$ring -max 0 [get_ports ring_rst_n]
+  set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+} else {
+  # Each reset is asserted asynchronously and released through its own
+  # synchroniser, so it is bounded to one period of its clock and has no
+  # hold check.
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+  set_false_path -hold -from [get_ports ring_rst_n]
+}
+
+# Every slice synchronises the core reset again, so its reset pin is bounded
+# like an asynchronous input and has no hold check.
+set slice_resets [get_pins {u_slice0/rst_n u_slice1/rst_n u_slice2/rst_n u_slice3/rst_n}]
+set_max_delay -ignore_clock_latency $core_period -to $slice_resets
+set_false_path -hold -to $slice_resets
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+# The ring and core clocks are asynchronous. Each crossing is a handshake
+# through a synchroniser, or a word held until its synchronised flag
+# arrives, so every path between them is bounded to one functional core
+# period and has no hold check.
+set crossing_bound 854
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

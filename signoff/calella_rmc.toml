@@ -1,0 +1,149 @@
+# ============================================================================
+# calella_rmc.toml : sign-off configuration of the top
+# ============================================================================
+
+include = "signoff/calella_rmc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/calella_rmc/synth.v"
+def   = "build/calella_rmc/final.def"
+gds   = "build/calella_rmc/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/calella_rmc.sdc"]
+
+[[mode]]
+name    = "func_fresh"
+sdc     = ["constraints/calella_rmc.sdc"]
+corners = ["SS", "FF"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/calella_rmc.sdc"]
+
+[[mode]]
+name    = "shift_fresh"
+sdc     = ["constraints/calella_rmc.sdc"]
+corners = ["SS", "FF"]
+
+# ----------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ----------------------------------------------------------------------------
+# Shift keeps the functional budgets. The functional modes carry no scan
+# data and time the scan ports like the events.
+[[timing.port]]
+name      = "evt_*"
+modes     = ["shift", "shift_fresh"]
+input_ns  = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name      = "crd_*"
+modes     = ["shift", "shift_fresh"]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name      = "rtx_*"
+modes     = ["shift", "shift_fresh"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift", "shift_fresh"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "func_fresh"]
+input_ns  = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+# Inside every slice
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# Hardened slice, with one timing view a corner from its own layout
+[[macro]]
+name = "rmc_slice"
+lef  = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice.lef"
+gds  = "build/rmc_slice/final.gds"
+lib  = { slow = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_slow.lib", fast = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "func_fresh"]
+reason = "each domain's reset, released through its own synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift", "shift_fresh"]
+reason = "test_mode bypasses the reset synchronisers, so the tester drives the resets into the registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.ring_request*"]
+reason = "ring request flag into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_regs.ring_acknowledge*"]
+reason = "core acknowledge into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_write*", "u_ring_node.request_address*", "u_ring_node.request_data*"]
+reason = "request fields, held while the request flag is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_regs.response_error*", "u_ring_regs.response_data*"]
+reason = "response fields, held while the acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en", "test_mode"]
+reason = "test controls, held by case analysis in every mode"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into chains after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Each slice: 45 mW of SRAM and 25 mW of cells. The cell share is estimated
+# from the synthesized slice at TT until its own workload run measures it.
+[power]
+workload           = "test=workload"
+from_ns            = "workload_start_ns"
+to_ns              = "workload_end_ns"
+macro_mw.rmc_slice = 70.0
