@@ -75,7 +75,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 report_results > $out_dir/results.txt
