@@ -1,0 +1,94 @@
+# ==============================================================================
+# config.mk : calella_rmc layout settings
+# ==============================================================================
+
+PROJECT_ROOT := $(or $(PROJECT_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+SLICE_VIEWS  ?= $(PROJECT_ROOT)/build/rmc_slice/results/asap7/rmc_slice/base
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME         = calella_rmc
+export DESIGN_NICKNAME     = calella_rmc
+export PLATFORM            = asap7
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/calella_rmc/synth.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/calella_rmc.sdc
+export FLOW_SDC_FILE        = $(SDC_FILE)
+export FLOW_SCRIPTS_DIR     = $(FLOW_SCRIPTS)
+
+export ASAP7_USE_VT        ?= LVT RVT SLVT
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                              $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                              $(SLICE_VIEWS)/rmc_slice.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# Each slice view is written in a session of its own corner.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/rmc_slice_slow.lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/rmc_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Two slice columns (245.16 um) with an 80 um spine between them, and two
+# slice rows (214.92 um) with a 12 um channel.
+export DIE_AREA             = 0 0 572.508 442.80
+export CORE_AREA            = 1.08 0.54 571.428 442.26
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 0.54
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/io_registers.tcl
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Bits 0 to 31 belong to the slices and pass straight through.
+export POST_FLOORPLAN_TCL            = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_BITS               = clk 32-38 ring_clk 39-39
+export SCAN_MAX_CHAIN_LENGTH         = 1000
+export SCAN_SYNC_FIRST_STAGE         = sync[^.]*\.meta
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY        = 0.55
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export HOLD_SLACK_MARGIN       = 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_CLK_ROUTING_LAYER = M7
+export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_adjust.tcl
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -1,0 +1,84 @@
+# ==============================================================================
+# config.mk : rmc_slice layout settings
+# ==============================================================================
+
+PROJECT_ROOT := $(or $(PROJECT_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME         = rmc_slice
+export DESIGN_NICKNAME     = rmc_slice
+export PLATFORM            = asap7
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/rmc_slice/synth.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/rmc_slice.sdc
+export FLOW_SDC_FILE        = $(SDC_FILE)
+export FLOW_SCRIPTS_DIR     = $(FLOW_SCRIPTS)
+
+export ASAP7_USE_VT        ?= LVT RVT SLVT
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# 245 x 215 um: nine 16.72 um macros and five 18.5 um columns across, two
+# 84 um macro rows and a 45.8 um centre band up.
+export DIE_AREA             = 0 0 245.16 214.92
+export CORE_AREA            = 1.08 0.54 244.08 214.38
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 0.54
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/slice_pdn.tcl
+
+export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/slice_pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/root_gate.tcl
+export ROOT_GATE_CLOCK      = clk
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+export POST_FLOORPLAN_TCL            = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_BITS               = clk 0-7
+export SCAN_MAX_CHAIN_LENGTH         = 1000
+export SCAN_SYNC_FIRST_STAGE         = sync[^.]*\.meta
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY        = 0.50
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export HOLD_SLACK_MARGIN       = 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_CLK_ROUTING_LAYER = M6
+export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_adjust.tcl
