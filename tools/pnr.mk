@@ -1,0 +1,200 @@
+# ==============================================================================
+# pnr.mk : layout of both levels with laypnr
+# ==============================================================================
+
+# The project's Makefile includes this file for the level targets. The flow's
+# own make also reads it (second -f), and then only the stage dependencies
+# at the end apply.
+
+ifeq ($(RESULTS_DIR),)
+
+PROJECT_ROOT := $(or $(PROJECT_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..))
+FLOW_HOME    ?= /opt/orfs/flow
+PNR_EXE      ?= /usr/local/bin/laypnr
+PICTURE_EXE  ?= openroad
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line wins.
+# DFFHQx4 has no scan twin, and the scan flops and clock gates must stay
+# sizeable.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+SS_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*)
+FF_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2[12]*.lib*)
+
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+rmc_slice_NETLIST   ?= $(PROJECT_ROOT)/build/synth/rmc_slice/synth.v
+rmc_slice_SDC       ?= $(PROJECT_ROOT)/constraints/rmc_slice.sdc
+rmc_slice_CORES     ?= 8
+rmc_slice_LEFS       = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+rmc_slice_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+calella_rmc_NETLIST ?= $(PROJECT_ROOT)/build/synth/calella_rmc/synth.v
+calella_rmc_SDC     ?= $(PROJECT_ROOT)/constraints/calella_rmc.sdc
+calella_rmc_CORES   ?= 8
+calella_rmc_LEFS     = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                       $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                       $(PROJECT_ROOT)/build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice.lef
+calella_rmc_DETAIL_AREA = 200 140 380 300
+calella_rmc_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                       $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                       $(PROJECT_ROOT)/build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_slow.lib
+
+PNR_STAGES = floorplan place cts grt route finish
+
+# Stage name, database and DEF of each stage
+floorplan_DB = 2_floorplan
+place_DB     = 3_place
+cts_DB       = 4_cts
+grt_DB       = 5_1_grt
+route_DB     = 5_route
+finish_DB    = 6_final
+
+define pnr_level
+$(1)_WORK    = $(PROJECT_ROOT)/build/$(1)
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
+
+# The flow starts from the netlist copied in here. It is given to make as
+# old (-o), so a new netlist clears the flow's first database instead.
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST)
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+	rm -f $$($(1)_RESULTS)/1_synth.odb
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+	rm -f $$($(1)_RESULTS)/1_synth.odb
+
+$(1)_FLOW = $$(MAKE) -C $(FLOW_HOME) -f Makefile -f $(PROJECT_ROOT)/tools/pnr.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$$($(1)_WORK) \
+  FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$$($(1)_CORES) \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
+  SDC_FILE=$$($(1)_SDC) \
+  DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  -o $$($(1)_RESULTS)/1_2_yosys.v \
+  -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+.PHONY: $(1)-inputs
+$(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+
+# One target a stage, each followed by a DEF of its database
+$(1)-floorplan: $(1)-inputs
+$(1)-place: $(1)-floorplan
+$(1)-cts: $(1)-place
+$(1)-grt: $(1)-cts
+$(1)-route: $(1)-grt
+$(1)-finish: $(1)-route
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(stage))))
+
+# Files that sign-off reads
+.PHONY: $(1)-final
+$(1)-final: $(1)-finish
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_WORK)/final.def
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/final.gds
+
+# DEF for the early sign-off run
+.PHONY: $(1)-placed
+$(1)-placed: $(1)-place
+	cp $$($(1)_RESULTS)/3_place.def $$($(1)_WORK)/placed.def
+
+# Pictures of the floorplan and the placement, and of the channels and spine
+# at the top, where cells are too small to show on the whole die
+.PHONY: $(1)-pictures
+$(1)-pictures: $(1)-place
+	mkdir -p $$($(1)_WORK)/pictures
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$$($(1)_LEFS)" \
+	  PICTURE_DEF=$$($(1)_RESULTS)/2_floorplan.def \
+	  PICTURE_FILE=$$($(1)_WORK)/pictures/floorplan.png \
+	  $(PICTURE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/save_picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$$($(1)_LEFS)" \
+	  PICTURE_DEF=$$($(1)_RESULTS)/3_place.def \
+	  PICTURE_FILE=$$($(1)_WORK)/pictures/placement.png \
+	  $(PICTURE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/save_picture.tcl
+	$$(if $$($(1)_DETAIL_AREA),env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$$($(1)_LEFS)" \
+	  PICTURE_DEF=$$($(1)_RESULTS)/3_place.def PICTURE_AREA="$$($(1)_DETAIL_AREA)" \
+	  PICTURE_FILE=$$($(1)_WORK)/pictures/placement_detail.png \
+	  $(PICTURE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/save_picture.tcl)
+
+# Setup slack of a stage at SS, after placement unless TIMING_STAGE says
+TIMING_STAGE ?= 3_place
+.PHONY: $(1)-timing
+$(1)-timing:
+	env TIMING_LIBS="$(SS_LIBS) $$($(1)_MACRO_LIBS)" \
+	  TIMING_ODB=$$($(1)_RESULTS)/$$(TIMING_STAGE).odb TIMING_SDC=$$($(1)_RESULTS)/$$(TIMING_STAGE).sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/stage_timing.tcl \
+	  > $$($(1)_WORK)/$$(TIMING_STAGE)_timing_ss.rpt
+	grep -E "^(worst slack|tns)" $$($(1)_WORK)/$$(TIMING_STAGE)_timing_ss.rpt
+
+# Abstract and timing views for the top, one corner a session. VIEW_STAGE
+# selects an earlier database for early work at the top.
+VIEW_STAGE ?= 6_final
+.PHONY: $(1)-views
+$(1)-views:
+	for corner in slow fast; do \
+	  env VIEW_CORNER=$$$$corner VIEW_DESIGN=$(1) VIEW_DIR=$$($(1)_RESULTS) \
+	    VIEW_LIBS="$$$$(if [ $$$$corner = slow ]; then echo $(SS_LIBS); else echo $(FF_LIBS); fi) $$($(1)_MACRO_LIBS)" \
+	    VIEW_ODB=$$($(1)_RESULTS)/$$(VIEW_STAGE).odb VIEW_SPEF=$$($(1)_RESULTS)/$$(VIEW_STAGE).spef \
+	    VIEW_SDC=$$($(1)_SDC) SDC_FOR_VIEWS=1 \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
+	    $(PNR_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/block_views.tcl || exit 1; \
+	done
+
+# Floorplan and scan targets on the placed DEF
+.PHONY: $(1)-check
+$(1)-check:
+	env CHECK_LEFS="$$($(1)_LEFS)" CHECK_DEF=$$(or $$(CHECK_DEF),$$($(1)_WORK)/placed.def) \
+	  CHECK_LEVEL=$(1) CHECK_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	  $(PICTURE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl
+
+.PHONY: $(1)-clean
+$(1)-clean:
+	rm -rf $$($(1)_WORK)/results $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects
+endef
+
+define pnr_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	$$($(1)_FLOW) $(2)
+	env STAGE_ODB=$$($(1)_RESULTS)/$$($(2)_DB).odb STAGE_DEF=$$($(1)_RESULTS)/$$($(2)_DB).def \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/write_stage_def.tcl
+endef
+
+$(foreach level,rmc_slice calella_rmc,$(eval $(call pnr_level,$(level))))
+
+# The top reads the slice's abstract and its timing views
+SLICE_VIEWS = $(rmc_slice_RESULTS)/rmc_slice.lef \
+              $(rmc_slice_RESULTS)/rmc_slice_slow.lib \
+              $(rmc_slice_RESULTS)/rmc_slice_fast.lib
+calella_rmc-inputs: $(SLICE_VIEWS)
+$(SLICE_VIEWS) &:
+	$(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk rmc_slice-finish rmc_slice-views
+
+else
+
+# ------------------------------------------------------------------------------
+# Stage dependencies inside the flow
+# ------------------------------------------------------------------------------
+# Hooks and settings that the flow's own rules don't list, so that a change
+# restarts the run from the stage that reads it.
+$(RESULTS_DIR)/1_synth.odb: $(DESIGN_CONFIG)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FASTROUTE_TCL) $(LAYER_PARASITICS_FILE)
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS_DIR)/macro_place_in_core.tcl
+$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC_FILE)
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(LOG_DIR)/6_report.log: $(PRE_FINAL_REPORT_TCL)
+
+endif
