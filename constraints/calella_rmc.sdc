@@ -84,7 +84,8 @@ set event_budget      340
 set credit_budget     385
 set retransmit_budget 470
 set ring_budget       4000
-set scan_budget       [expr {$shift ? 4000 : 340}]
+set scan_out_budget   [expr {$shift ? 4000 : 340}]
+set scan_in_budget    [expr {$shift || $mode eq "flow" ? 4000 : 340}]
 
 # Events
 set event_inputs  [get_ports -filter "direction == input" evt_*]
@@ -115,7 +116,9 @@ set_output_delay {*}$ring -max $ring_budget $ring_outputs
 set_output_delay {*}$ring -min 0            $ring_outputs
 
 # Scan, chain 39 on the ring clock and the rest on the core clock. The
-# functional modes time the scan ports like the events.
+# functional modes time the scan ports like the events. The flow gives
+# scan_in its shift budget, since its setup is timed against the shift period
+# below.
 set core_chains {}
 for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_chains $chain
@@ -124,14 +127,14 @@ set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $cha
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set ring_scan_in  [get_ports {scan_in[39]}]
 set ring_scan_out [get_ports {scan_out[39]}]
-set_input_delay  {*}$core -max $scan_budget $core_scan_in
-set_input_delay  {*}$core -min 0            $core_scan_in
-set_output_delay {*}$core -max $scan_budget $core_scan_out
-set_output_delay {*}$core -min 0            $core_scan_out
-set_input_delay  {*}$ring -max $scan_budget $ring_scan_in
-set_input_delay  {*}$ring -min 0            $ring_scan_in
-set_output_delay {*}$ring -max $scan_budget $ring_scan_out
-set_output_delay {*}$ring -min 0            $ring_scan_out
+set_input_delay  {*}$core -max $scan_in_budget  $core_scan_in
+set_input_delay  {*}$core -min 0                $core_scan_in
+set_output_delay {*}$core -max $scan_out_budget $core_scan_out
+set_output_delay {*}$core -min 0                $core_scan_out
+set_input_delay  {*}$ring -max $scan_in_budget  $ring_scan_in
+set_input_delay  {*}$ring -min 0                $ring_scan_in
+set_output_delay {*}$ring -max $scan_out_budget $ring_scan_out
+set_output_delay {*}$ring -min 0                $ring_scan_out
 
 # Test controls are static, so the flow only buffers them within one cycle
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
@@ -149,19 +152,64 @@ if {[info exists ::sdc_for_synthesis]} {
   set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 } else {
   # Each reset is asserted asynchronously and released through its own
-  # synchroniser, so it is bounded to one period of its clock and has no
-  # hold check.
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+  # synchroniser, so it has a bound and no hold check. The assertion reaches
+  # the synchronously reset registers at any time within a cycle, so the
+  # first edge after it may resolve either way. The core reset is bounded to
+  # two periods, which makes it take hold from the third edge after
+  # assertion, and the ring reset to one of its own periods.
+  set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
   set_false_path -hold -from [get_ports ring_rst_n]
 }
 
-# Every slice synchronises the core reset again, so its reset pin is bounded
-# like an asynchronous input and has no hold check.
+# Every slice synchronises the core reset again through two stages of its
+# own, and evt_ready stays low until every slice reports sl_evt_ready after
+# its clear sequence. A late release at one slice only delays its own clear,
+# and assertion is asynchronous at both levels, so the slice reset pins are
+# bounded to three functional periods and have no hold check.
+# The bound is given from the reset synchroniser's output and, for the
+# asynchronous assertion through its flops, from the rst_n port too, since
+# the port's own bound would win there.
+set slice_reset_bound [expr {3 * 854}]
 set slice_resets [get_pins {u_slice0/rst_n u_slice1/rst_n u_slice2/rst_n u_slice3/rst_n}]
-set_max_delay -ignore_clock_latency $core_period -to $slice_resets
+set_max_delay -ignore_clock_latency $slice_reset_bound -to $slice_resets
 set_false_path -hold -to $slice_resets
+if {![info exists ::sdc_for_synthesis]} {
+  set_max_delay -ignore_clock_latency $slice_reset_bound -from [get_ports rst_n] -to $slice_resets
+}
+
+# ----------------------------------------------------------------------------
+# Scan into the slices in the functional modes
+# ----------------------------------------------------------------------------
+# The functional modes hold scan_en low by case analysis, so each slice's
+# scan_in reaches only deselected SI pins inside the slice. Neither the
+# slice's view nor the flop's setup arc shows that, so setup from scan_in
+# through the slice pins is false there. Hold stays checked. The exception
+# names the pins as -through, which serves the view and the flat netlist.
+if {!$shift && $mode ne "flow"} {
+  set slice_scan_inputs [get_pins {u_slice0/scan_in* u_slice1/scan_in* u_slice2/scan_in* u_slice3/scan_in*}]
+  set_false_path -setup -from $core_scan_in -through $slice_scan_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Test paths in the flow's own mode
+# ----------------------------------------------------------------------------
+# The flow leaves scan_en and test_mode free so that shift paths get hold
+# repair. Every sign-off mode holds both by case analysis, and scan_in
+# carries data only in shift, where the core clock has 10 ns. Their setup
+# is therefore timed against eleven functional periods (9.39 ns), and hold
+# stays on the launching edge as in shift.
+if {$mode eq "flow" && ![info exists ::sdc_for_synthesis]} {
+  set shift_cycles [expr {int(10000 / $core_period)}]
+  set test_inputs [get_ports {scan_en test_mode scan_in*}]
+  set_multicycle_path -setup $shift_cycles -from $test_inputs -to [get_clocks clk]
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $test_inputs -to [get_clocks clk]
+
+  # Into the ring domain the same inputs are bounded to the shift period in
+  # place of the functional crossing bound.
+  set_max_delay -ignore_clock_latency 10000 -from $test_inputs -to [get_clocks ring_clk]
+}
 
 # ----------------------------------------------------------------------------
 # Clock crossings

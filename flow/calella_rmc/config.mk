@@ -24,6 +24,7 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                               $(SLICE_VIEWS)/rmc_slice.lef
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                               $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export ADDITIONAL_GDS       = $(SLICE_VIEWS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -67,16 +68,28 @@ export SCAN_SYNC_FIRST_STAGE         = sync[^.]*\.meta
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY        = 0.55
+# The top's logic lives in the spine and two narrow channels. A low target
+# density spreads the port logic that gathers at the east fence, which
+# overflowed global routing at 0.55.
+export PLACE_DENSITY        = 0.40
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-export CTS_BUF_LIST            = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The slice pins take the trunk's latency plus the slice's own 300 ps, and the
+# top's registers are balanced to that, so the trunk is built from SLVT
+# buffers to keep the insertion under 650 ps. The skew bound keeps the tree
+# from spending skew on timing.
+export CTS_ARGS                = -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -max_skew 80
+export SRAM_CLOCK_BUFFER       = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 15
+
+# Flat timing across the levels put the rtx_ready port 6 ps worse than the
+# flow's own report, where the mean clock arrival takes in the slices.
+export SETUP_SLACK_MARGIN      = 20
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -87,6 +100,8 @@ export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
 export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_adjust.tcl
+export LONG_NET_LAYERS       = M4-M7
+export LONG_NET_SPAN         = 40
 
 # ------------------------------------------------------------------------------
 # Final report

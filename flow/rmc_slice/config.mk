@@ -67,7 +67,10 @@ export PLACE_DENSITY        = 0.50
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-export CTS_BUF_LIST            = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+# SLVT, as at the top: the top's registers are balanced to this tree's
+# latency, and trees of one Vt keep that balance from SS to FF.
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export SRAM_CLOCK_BUFFER       = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1

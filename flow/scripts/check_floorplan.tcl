@@ -579,6 +579,83 @@ verdict scan_chains [expr { [llength $chain_problems] == 0 }] \
   "lengths [join $chain_report { }] [join [lrange $chain_problems 0 3] {, }]"
 
 # ------------------------------------------------------------------------------
+# Slice supply pins
+# ------------------------------------------------------------------------------
+# Every M6 supply pin of every slice must take at least one via from the
+# top's M7 straps, including the mirrored slices' spine-side edge, where an
+# M7 strap grazes the pin ends and gets no via.
+if { $level == "calella_rmc" } {
+  set via_boxes [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if { ![$shape isVia] } {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if { $via == "NULL" } {
+          set via [$shape getTechVia]
+        }
+        if { $via != "NULL" && [[$via getBottomLayer] getName] == "M6" } {
+          dict lappend via_boxes $net_name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  set pin_count 0
+  set bare_pins {}
+  foreach inst $macros {
+    if { [[$inst getMaster] getName] != "rmc_slice" } {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    set orientation [$inst getOrient]
+    foreach net_name {VDD VSS} {
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if { [[$shape getTechLayer] getName] != "M6" } {
+            continue
+          }
+          # Master to die coordinates for the upright and mirrored copies
+          if { $orientation in {MY R180} } {
+            set pin_x1 [expr { [$inst_box xMax] - [$shape xMax] }]
+            set pin_x2 [expr { [$inst_box xMax] - [$shape xMin] }]
+          } else {
+            set pin_x1 [expr { [$inst_box xMin] + [$shape xMin] }]
+            set pin_x2 [expr { [$inst_box xMin] + [$shape xMax] }]
+          }
+          if { $orientation in {MX R180} } {
+            set pin_y1 [expr { [$inst_box yMax] - [$shape yMax] }]
+            set pin_y2 [expr { [$inst_box yMax] - [$shape yMin] }]
+          } else {
+            set pin_y1 [expr { [$inst_box yMin] + [$shape yMin] }]
+            set pin_y2 [expr { [$inst_box yMin] + [$shape yMax] }]
+          }
+          incr pin_count
+          set landed 0
+          foreach via [dict get $via_boxes $net_name] {
+            lassign $via x1 y1 x2 y2
+            if { $x1 < $pin_x2 && $x2 > $pin_x1 && $y1 < $pin_y2 && $y2 > $pin_y1 } {
+              set landed 1
+              break
+            }
+          }
+          if { !$landed } {
+            lappend bare_pins [format "%s %s at y %.2f" [plain_name $inst] $net_name [um $pin_y1]]
+          }
+        }
+      }
+    }
+  }
+  verdict slice_supply [expr { $pin_count > 0 && [llength $bare_pins] == 0 }] \
+    "$pin_count M6 supply pins, [llength $bare_pins] without a via [join [lrange $bare_pins 0 2] {, }]"
+}
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 if { $failures > 0 } {

@@ -2,7 +2,7 @@
 # root_gate.tcl : root clock gate fixed beside the clock pin
 # ==============================================================================
 
-# The slice gates its whole clock at one root gate. Fixed next to the clock
+# The slice gates its whole clock at one root gate. Fixed near the clock
 # pin, it keeps the M5-M6 trunk short and the ungated clock net to a stub.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm $::env(ROOT_GATE_CLOCK)]
@@ -40,7 +40,10 @@ foreach row [$block getRows] {
 set row_box [$best_row getBBox]
 set site_width [[$best_row getSite] getWidth]
 
-# First free site from the row's end, clear of its endcap and taps
+# First free site 20 um in from the row's end, clear of its taps. Right at
+# the pin, the trunk was 2.4 um of via stack and jogs, 10% of it on M5-M6;
+# 20 um of M6 keeps the trunk on its layers at a cost of a few picoseconds.
+set trunk_length [expr { 20 * [$block getDbUnitsPerMicron] }]
 set fixed {}
 foreach inst [$block getInsts] {
   if { [$inst isFixed] && [$inst isPlaced] } {
@@ -50,7 +53,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set x [expr { [$row_box xMax] - $gate_width - 4 * $site_width }]
+set x [expr { [$row_box xMax] - $gate_width - $trunk_length }]
 set x [expr { [$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width }]
 while { $x > [$row_box xMin] } {
   set clear 1

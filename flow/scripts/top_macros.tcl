@@ -77,13 +77,17 @@ set timer_height [expr { [$timer_master getHeight] / double($tech_dbu) }]
 set timer_y [expr { $channel_uy + ($core_uy - $channel_uy - $timer_height) / 2.0 }]
 place_in_core $timer [expr { $spine_centre - $timer_width / 2.0 }] $timer_y R0
 
+# The queues stand 2.16 um apart: abutted, a read data wire at the lowest
+# pin of one queue broke the M4 spacing to the queue below.
 set queue_master [[dict get $queues 0] getMaster]
 set queue_width  [expr { [$queue_master getWidth] / double($tech_dbu) }]
 set queue_height [expr { [$queue_master getHeight] / double($tech_dbu) }]
-set stack_y [expr { $core_ly + ($channel_ly - $core_ly - 4 * $queue_height) / 2.0 }]
+set queue_gap    2.16
+set stack_height [expr { 4 * $queue_height + 3 * $queue_gap }]
+set stack_y [expr { $core_ly + ($channel_ly - $core_ly - $stack_height) / 2.0 }]
 for { set index 0 } { $index < 4 } { incr index } {
   place_in_core [dict get $queues $index] [expr { $spine_centre - $queue_width / 2.0 }] \
-    [expr { $stack_y + $index * $queue_height }] MY
+    [expr { $stack_y + $index * ($queue_height + $queue_gap) }] MY
 }
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,41 @@
+=================
+Calella-RMC Runs
+=================
+
+1. Layout Runs
+==============
+
+The table lists the layout runs of both levels that decided something, with
+the record that describes each. Setup is at SS aged and hold at FF, both in
+the flow's own mode. Overflow is that of global routing over the adjusted
+capacity (tracks on gcell edges). DRC counts the router's violations after
+detailed routing. Area is the design area with all macros (um2), as the flow
+reports it at the stage reached, and the standard-cell area of the top is
+given in the records.
+
+=====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
+Run    Level   Record      Stage       WNS (ps)     TNS (ps)   Hold (ps)   Over-  DRC      Area
+                                                                           flow
+=====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
+t00    top     01          place       -547.9       -21,123    not timed   n/a    n/a      220267
+t01    top     01          place       -135.2       -2,001     not timed   n/a    n/a      220267
+t02    top     02          cts         -114.3       -33,553    +6.7        n/a    n/a      220303
+t03    top     02, 03      grt         +10.5        0          +15.1       145    n/a      220734
+s01    slice   04          final       +9.8         0          not read    n/r    0        n/r
+s02    slice   04          final       +32.0        0          not read    n/r    0        30532
+s03    slice   04          final       +36.7        0          +12.2       n/r    0        30732
+s04    slice   04          final       +28.2        0          +13.4       10     0        30745
+t05    top     05          final       +19.8        0          +13.5       211    3        220566
+t06    top     06, 07      final       +23.0        0          +13.5       291    0        220425
+t07    top     07          final       +6.7         0          +14.5       114    0        220405
+t08    top     07          final       +14.3        0          +11.7       81     0        220378
+t09    top     07          final       +19.4        0          +9.6        83     0        220407
+s05    slice   08          final       +14.9        0          +12.4       11     0        30762
+t11    top     08          final       +5.0         0          +12.5       93     0        220414
+t12    top     09          final       +5.0         0          +12.5       93     0        220414
+t13    top     09          final       +47.7        0          +12.3       91     0        220414
+=====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
+
+Run t00 is the placement that the records start from, and s01 the slice as it
+was first routed. Runs t13 and s05 are the layouts that stand. n/a marks a
+figure that the stage does not have, and n/r one that was not recorded.
