@@ -21,6 +21,7 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 SS_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*)
 FF_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2[12]*.lib*)
+TT_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2[12]*.lib*)
 
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -61,17 +62,22 @@ define pnr_level
 $(1)_WORK    = $(PROJECT_ROOT)/build/$(1)
 $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
 
-# The flow starts from the netlist copied in here. It is given to make as
-# old (-o), so a new netlist clears the flow's first database instead.
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST)
-	mkdir -p $$(dir $$@)
-	cp $$< $$@
-	rm -f $$($(1)_RESULTS)/1_synth.odb
+# The flow starts from the netlist and SDC copied in here, and they are
+# copied only when their content differs, so a fresh clone and a checkout
+# redo the same stages. They are given to make as old (-o), so a new copy
+# clears the flow's first database instead.
+.PHONY: $(1)-inputs
+$(1)-inputs: $$($(1)_NETLIST) $$($(1)_SDC)
+	mkdir -p $$($(1)_RESULTS)
+	cmp -s $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v || \
+	  { cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v; rm -f $$($(1)_RESULTS)/1_synth.odb; }
+	cmp -s $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc || \
+	  { cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; rm -f $$($(1)_RESULTS)/1_synth.odb; }
 
-$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
-	mkdir -p $$(dir $$@)
-	cp $$< $$@
-	rm -f $$($(1)_RESULTS)/1_synth.odb
+# The flow's own rules follow the dates of some hooks and views. These are
+# given as old, and their content stamps (below) decide instead.
+$(1)_TRACKED = $(wildcard $(PROJECT_ROOT)/flow/scripts/*.tcl) $(PROJECT_ROOT)/flow/$(1)/config.mk \
+  $$($(1)_VIEWS_READ)
 
 $(1)_FLOW = $$(MAKE) -C $(FLOW_HOME) -f Makefile -f $(PROJECT_ROOT)/tools/pnr.mk \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
@@ -83,10 +89,8 @@ $(1)_FLOW = $$(MAKE) -C $(FLOW_HOME) -f Makefile -f $(PROJECT_ROOT)/tools/pnr.mk
   SDC_FILE=$$($(1)_SDC) \
   DONT_USE_CELLS='$(PNR_DONT_USE)' \
   -o $$($(1)_RESULTS)/1_2_yosys.v \
-  -o $$($(1)_RESULTS)/1_2_yosys.sdc
-
-.PHONY: $(1)-inputs
-$(1)-inputs: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+  -o $$($(1)_RESULTS)/1_2_yosys.sdc \
+  $$(foreach file,$$($(1)_TRACKED),-o $$(file))
 
 # One target a stage, each followed by a DEF of its database
 $(1)-floorplan: $(1)-inputs
@@ -140,11 +144,12 @@ $(1)-timing:
 # Abstract and timing views for the top, one corner a session. VIEW_STAGE
 # selects an earlier database for early work at the top.
 VIEW_STAGE ?= 6_final
+VIEW_CORNERS ?= slow fast typical
 .PHONY: $(1)-views
 $(1)-views:
-	for corner in slow fast; do \
+	for corner in $$(VIEW_CORNERS); do \
 	  env VIEW_CORNER=$$$$corner VIEW_DESIGN=$(1) VIEW_DIR=$$($(1)_RESULTS) \
-	    VIEW_LIBS="$$$$(if [ $$$$corner = slow ]; then echo $(SS_LIBS); else echo $(FF_LIBS); fi) $$($(1)_MACRO_LIBS)" \
+	    VIEW_LIBS="$$$$(case $$$$corner in slow) echo $(SS_LIBS);; fast) echo $(FF_LIBS);; *) echo $(TT_LIBS);; esac) $$($(1)_MACRO_LIBS)" \
 	    VIEW_ODB=$$($(1)_RESULTS)/$$(VIEW_STAGE).odb VIEW_SPEF=$$($(1)_RESULTS)/$$(VIEW_STAGE).spef \
 	    VIEW_SDC=$$($(1)_SDC) SDC_FOR_VIEWS=1 \
 	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
@@ -163,38 +168,80 @@ $(1)-clean:
 	rm -rf $$($(1)_WORK)/results $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects
 endef
 
+# The DEF is written only when the stage's database is newer, so that an
+# unchanged run leaves it, and the GDS merge that reads the final one, alone.
 define pnr_stage
 .PHONY: $(1)-$(2)
 $(1)-$(2):
 	$$($(1)_FLOW) $(2)
-	env STAGE_ODB=$$($(1)_RESULTS)/$$($(2)_DB).odb STAGE_DEF=$$($(1)_RESULTS)/$$($(2)_DB).def \
+	[ $$($(1)_RESULTS)/$$($(2)_DB).def -nt $$($(1)_RESULTS)/$$($(2)_DB).odb ] || \
+	  env STAGE_ODB=$$($(1)_RESULTS)/$$($(2)_DB).odb STAGE_DEF=$$($(1)_RESULTS)/$$($(2)_DB).def \
 	  $(PNR_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/write_stage_def.tcl
 endef
 
 $(foreach level,rmc_slice calella_rmc,$(eval $(call pnr_level,$(level))))
 
-# The top reads the slice's abstract and its timing views
+# The top reads the slice's abstract and its timing views. They are written
+# afresh from the slice's final database on every call, and the top's stages
+# are redone only where their content changed (stamps below).
 SLICE_VIEWS = $(rmc_slice_RESULTS)/rmc_slice.lef \
               $(rmc_slice_RESULTS)/rmc_slice_slow.lib \
-              $(rmc_slice_RESULTS)/rmc_slice_fast.lib
-calella_rmc-inputs: $(SLICE_VIEWS)
-$(SLICE_VIEWS) &:
-	$(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk rmc_slice-finish rmc_slice-views
+              $(rmc_slice_RESULTS)/rmc_slice_fast.lib \
+              $(rmc_slice_RESULTS)/rmc_slice_typical.lib
+calella_rmc_VIEWS_READ = $(SLICE_VIEWS)
+calella_rmc-inputs: slice-views
+
+.PHONY: slice-views
+slice-views:
+	test -f $(rmc_slice_RESULTS)/6_final.odb || $(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk rmc_slice-finish
+	$(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk rmc_slice-views
 
 else
 
 # ------------------------------------------------------------------------------
 # Stage dependencies inside the flow
 # ------------------------------------------------------------------------------
-# Hooks and settings that the flow's own rules don't list, so that a change
-# restarts the run from the stage that reads it.
-$(RESULTS_DIR)/1_synth.odb: $(DESIGN_CONFIG)
-$(RESULTS_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FASTROUTE_TCL) $(LAYER_PARASITICS_FILE)
-$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS_DIR)/macro_place_in_core.tcl
-$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC_FILE)
-$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
-$(LOG_DIR)/6_report.log: $(PRE_FINAL_REPORT_TCL)
+# Hooks, settings and views that the flow's own rules don't list, so that a
+# change restarts the run from the stage that reads it. Each file stands
+# behind a stamp of its content, which is rewritten only when the content
+# differs, so a checkout that leaves a file as it was redoes nothing.
+STAMP_DIR = $(OBJECTS_DIR)/stamps
+stamps = $(foreach file,$(1),$(STAMP_DIR)/$(subst /,_,$(file)).sha1)
+
+define content_stamp
+$(STAMP_DIR)/$(subst /,_,$(1)).sha1: stamp-check
+	@mkdir -p $$(dir $$@)
+	@sha1sum < $(1) | cmp -s - $$@ || sha1sum < $(1) > $$@
+endef
+
+STAGE_1_FILES = $(DESIGN_CONFIG) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+STAGE_2_1_FILES = $(POST_FLOORPLAN_TCL) $(FASTROUTE_TCL) $(LAYER_PARASITICS_FILE) $(IO_CONSTRAINTS)
+STAGE_2_2_FILES = $(MACRO_PLACEMENT_TCL) $(FLOW_SCRIPTS_DIR)/macro_place_in_core.tcl
+STAGE_2_3_FILES = $(TAPCELL_TCL)
+STAGE_2_4_FILES = $(PDN_TCL)
+STAGE_3_1_FILES = $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+STAGE_3_3_FILES = $(PRE_GLOBAL_PLACE_TCL)
+STAGE_4_1_FILES = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC_FILE)
+STAGE_5_1_FILES = $(PRE_GLOBAL_ROUTE_TCL)
+STAGE_6_FILES   = $(PRE_FINAL_REPORT_TCL)
+
+$(RESULTS_DIR)/1_synth.odb: $(call stamps,$(STAGE_1_FILES))
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call stamps,$(STAGE_2_1_FILES))
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(call stamps,$(STAGE_2_2_FILES))
+$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(call stamps,$(STAGE_2_3_FILES))
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(call stamps,$(STAGE_2_4_FILES))
+$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(call stamps,$(STAGE_3_1_FILES))
+$(RESULTS_DIR)/3_3_place_gp.odb: $(call stamps,$(STAGE_3_3_FILES))
+$(RESULTS_DIR)/4_1_cts.odb: $(call stamps,$(STAGE_4_1_FILES))
+$(RESULTS_DIR)/5_1_grt.odb: $(call stamps,$(STAGE_5_1_FILES))
+$(LOG_DIR)/6_report.log: $(call stamps,$(STAGE_6_FILES))
+
+STAMPED_FILES = $(sort $(STAGE_1_FILES) $(STAGE_2_1_FILES) $(STAGE_2_2_FILES) $(STAGE_2_3_FILES) \
+  $(STAGE_2_4_FILES) $(STAGE_3_1_FILES) $(STAGE_3_3_FILES) $(STAGE_4_1_FILES) $(STAGE_5_1_FILES) \
+  $(STAGE_6_FILES))
+$(foreach file,$(STAMPED_FILES),$(eval $(call content_stamp,$(file))))
+
+# Never a file: the stamps check their content on every call
+stamp-check:
 
 endif
