@@ -86,7 +86,7 @@ model = ["sim/fakeram_256x128.v"]
 name = "rmc_slice"
 lef  = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice.lef"
 gds  = "build/rmc_slice/final.gds"
-lib  = { slow = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_slow.lib", fast = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_fast.lib" }
+lib  = { slow = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_slow.lib", typical = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_typical.lib", fast = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -146,7 +146,10 @@ reason = "scan flops are swapped and stitched into chains after the floorplan"
 workload           = "test=workload"
 from_ns            = "workload_start_ns"
 to_ns              = "workload_end_ns"
-macro_mw.rmc_slice = 70.0
+# Each slice draws its 18 macros (45 mW) and its cells at full load. The
+# slice's own sign-off run measured 87.1 mW for both together at TT
+# (runs/slice_signoff_first.rst).
+macro_mw.rmc_slice = 87.1
 
 # Bumps: a staggered array with each rail's bumps 43.2 um apart, every bump
 # over an M9 strap of its net. A bump's 16 um pad is taken as three feed
