@@ -88,6 +88,7 @@ module rmc_issue
   logic              expiry_ok;
   logic              pick_ring;
   logic              pick_expiry;
+  logic              ring_turn;
   logic              candidate;
   logic [8:0]        wait_slots;
   logic              steal;
@@ -100,8 +101,8 @@ module rmc_issue
   assign ring_ok      = core_ready && ring_valid && !(accept && incoming_slice == ring_slice);
   assign expiry_ok    = core_ready && nominate_valid && room[expiry_slice]
                         && !(accept && incoming_slice == expiry_slice);
-  assign pick_ring    = phase && ring_ok;
-  assign pick_expiry  = phase && !ring_ok && expiry_ok;
+  assign pick_ring    = phase && ring_ok && (ring_turn || !expiry_ok);
+  assign pick_expiry  = phase && expiry_ok && !(ring_turn && ring_ok);
   assign candidate    = core_ready && (ring_valid || (nominate_valid && room[expiry_slice]));
 
   // The count of lost slots is kept one cycle behind the choice, so that
@@ -109,6 +110,14 @@ module rmc_issue
   logic       waiting;
   logic       pseudo_issued;
   logic [8:0] wait_next;
+
+  // Ring requests and expiries take turns when both can issue
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_turn <= 1'b1;
+    else if (pick_ring || pick_expiry)
+      ring_turn <= pick_expiry;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)

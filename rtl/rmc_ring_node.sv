@@ -92,15 +92,18 @@ module rmc_ring_node
   exec_t       exec_state;
   logic        acknowledge_seen;
   logic        busy;
+  logic        execute;
   logic [7:0]  request_tag;
   logic        response_pending;
   logic [1:0]  response_kind;
   logic [7:0]  response_tag;
   logic [15:0] response_address;
   logic [31:0] response_word;
+  logic        refuse;
   logic        error_pending;
-  logic [7:0]  error_tag;
-  logic [15:0] error_address;
+  logic [23:0] error_head;
+  logic        error_full;
+  logic [2:0]  unused_error_count;
   logic        response_done;
   logic        error_done;
 
@@ -113,18 +116,18 @@ module rmc_ring_node
     .q     (acknowledge_seen)
   );
 
-  assign busy = (exec_state != EXEC_IDLE) || response_pending;
+  assign busy    = (exec_state != EXEC_IDLE) || response_pending;
+  assign execute = frame_taken && !busy;
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       exec_state       <= EXEC_IDLE;
       ring_request     <= 1'b0;
       response_pending <= 1'b0;
-      error_pending    <= 1'b0;
     end else begin
       case (exec_state)
         EXEC_IDLE: begin
-          if (frame_taken && !busy)
+          if (execute)
             exec_state <= EXEC_WAIT;
         end
         EXEC_WAIT: begin
@@ -145,17 +148,31 @@ module rmc_ring_node
 
       if (response_done)
         response_pending <= 1'b0;
-
-      // A request that finds the node busy is answered with error at once.
-      if (frame_taken && busy && !error_pending)
-        error_pending <= 1'b1;
-      else if (error_done)
-        error_pending <= 1'b0;
     end
   end
 
+  // Error answers to requests that find the node busy. A refused frame is not forwarded, and the four-word gap
+  // it leaves lets an earlier answer out, so four entries cover the response
+  // and two answers waiting behind it.
+  assign refuse = frame_taken && !execute;
+
+  rmc_fifo #(
+    .WIDTH (24),
+    .DEPTH (4)
+  ) u_errors (
+    .clk       (ring_clk),
+    .rst_n     (rst_n),
+    .push      (refuse),
+    .push_data ({capture_tag, capture_address}),
+    .pop       (error_done),
+    .valid     (error_pending),
+    .head      (error_head),
+    .full      (error_full),
+    .count     (unused_error_count)
+  );
+
   always_ff @(posedge ring_clk) begin
-    if (frame_taken && !busy) begin
+    if (execute) begin
       request_write   <= capture_write;
       request_address <= capture_address;
       request_data    <= {capture_high, ring_in_data};
@@ -166,10 +183,6 @@ module rmc_ring_node
       response_tag     <= request_tag;
       response_address <= request_address;
       response_word    <= response_data;
-    end
-    if (frame_taken && busy && !error_pending) begin
-      error_tag     <= capture_tag;
-      error_address <= capture_address;
     end
   end
 
@@ -203,8 +216,8 @@ module rmc_ring_node
   assign response_frame[1] = response_address;
   assign response_frame[2] = response_word[31:16];
   assign response_frame[3] = response_word[15:0];
-  assign error_frame[0]    = {RING_ERROR, 6'd0, error_tag};
-  assign error_frame[1]    = error_address;
+  assign error_frame[0]    = {RING_ERROR, 6'd0, error_head[23:16]};
+  assign error_frame[1]    = error_head[15:0];
   assign error_frame[2]    = 16'd0;
   assign error_frame[3]    = 16'd0;
 
@@ -280,6 +293,7 @@ module rmc_ring_node
   // Checks
   // ---------------------------------------------------------------------------
   buffer_one_frame: assert property (@(posedge ring_clk) disable iff (!rst_n) buffer_count <= 4'd5);
+  error_room: assert property (@(posedge ring_clk) disable iff (!rst_n) !(refuse && error_full));
   stable_request: assert property (@(posedge ring_clk) disable iff (!rst_n)
     ring_request |=> !ring_request || ($stable(request_address) && $stable(request_data)));
 

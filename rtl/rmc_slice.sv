@@ -61,8 +61,10 @@ module rmc_slice
     .rst_n_out (reset_n)
   );
 
-  // The clock runs in reset as well, because every register resets synchronously
-  assign clock_enable = sl_evt_valid | busy | ~reset_n;
+  // The enable comes from registers alone, since the gate at the clock root is
+  // clocked well ahead of the registers. The clock runs in reset as well,
+  // because every register resets synchronously.
+  assign clock_enable = busy | ~reset_n;
 
   rmc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -104,7 +106,8 @@ module rmc_slice
   logic [63:0] read_slots;
 
   rmc_slice_issue u_issue (
-    .clk                (gated_clk),
+    .clk                (clk),
+    .gated_clk          (gated_clk),
     .reset_n            (reset_n),
     .sl_evt_valid       (sl_evt_valid),
     .sl_evt_kind        (sl_evt_kind),
@@ -388,7 +391,7 @@ module rmc_slice
 
   // An issue one or three cycles after another would put its SRAM read on
   // the edge of a write or break the bypass timing.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(sl_evt_valid && (issue_valid || data_valid)))
         else $error("rmc_slice: issues closer than one slot or out of phase");

@@ -6,6 +6,7 @@ module rmc_slice_issue
   import rmc_pkg::*;
 (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        reset_n,
 
   input  logic        sl_evt_valid,
@@ -58,15 +59,17 @@ module rmc_slice_issue
     end
   end
 
+  // The issue register runs on the ungated clock, because the root gate opens
+  // only from registered state. It loads every cycle: an enable here would
+  // become a second clock gate on the clock pin, and the fields are read
+  // only while issue_valid is high.
   always_ff @(posedge clk) begin
-    if (sl_evt_valid) begin
-      issue_same     <= same_group;
-      issue_kind     <= sl_evt_kind;
-      issue_group    <= sl_evt_group;
-      issue_receiver <= sl_evt_receiver;
-      issue_psn      <= sl_evt_psn;
-      issue_bitmap   <= sl_evt_bitmap;
-    end
+    issue_same     <= same_group;
+    issue_kind     <= sl_evt_kind;
+    issue_group    <= sl_evt_group;
+    issue_receiver <= sl_evt_receiver;
+    issue_psn      <= sl_evt_psn;
+    issue_bitmap   <= sl_evt_bitmap;
   end
 
   // ---------------------------------------------------------------------------
@@ -114,7 +117,7 @@ module rmc_slice_issue
   // Read stage register (edge 3)
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
     end else begin
@@ -122,7 +125,7 @@ module rmc_slice_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (issue_valid) begin
       read_same          <= issue_same;
       read_kind          <= issue_kind;

@@ -43,6 +43,7 @@ module rmc_timer_walker
   logic [SLICES-1:0][2:0]  hold_retry;
   logic [SLICES-1:0]       hold_write;
   logic [SLICES-1:0]       done_q;
+  logic [SLICES-1:0][8:0]  done_group;
 
   for (genvar i = 0; i < SLICES; i++) begin : g_hold
     always_ff @(posedge clk) begin
@@ -59,6 +60,8 @@ module rmc_timer_walker
     end
 
     always_ff @(posedge clk) begin
+      if (tmr_done[i])
+        done_group[i] <= tmr_group[i];
       if (tmr_valid[i]) begin
         hold_armed[i] <= (tmr_op[i] != TMR_DISARM);
         hold_group[i] <= tmr_group[i];
@@ -198,7 +201,7 @@ module rmc_timer_walker
   logic                               read_in_first_half;
   logic                               room;
   logic [$clog2(FIFO_DEPTH+1)-1:0]    unused_fifo_count;
-  logic [2:0]                         done_count;
+  logic [3:0]                         release_count;
   logic                               fifo_full;
   logic                               in_table;
   logic                               check_in_table;
@@ -225,7 +228,7 @@ module rmc_timer_walker
       dropped_q    <= 1'b0;
     end else begin
       dropped_q    <= check_dropped;
-      table_claims <= table_claims + 4'(walk_read) - 4'(dropped_q) - 4'(done_count);
+      table_claims <= table_claims + 4'(walk_read) - 4'(dropped_q) - release_count;
       fifo_claims  <= fifo_claims + 3'(walk_read) - 3'(dropped_q) - 3'(nominate_pop);
     end
   end
@@ -293,17 +296,20 @@ module rmc_timer_walker
   // ---------------------------------------------------------------------------
   // Outstanding-expiry table
   // ---------------------------------------------------------------------------
-  // Entries of one slice are freed in nomination order, because the slice
-  // decides its expiries in issue order and the FIFO keeps that order.
-  logic [TABLE_DEPTH-1:0]       entry_valid;
-  logic [TABLE_DEPTH-1:0][10:0] entry_group;
-  logic [TABLE_DEPTH-1:0][2:0]  entry_rank;
-  logic [SLICES-1:0][3:0]       slice_pending;
-  logic [2:0]                   free_index;
-  logic                         free_found;
-  logic [1:0]                   nominate_slice;
-
-  assign nominate_slice = nominate_entry[37:36];
+  // A decided expiry keeps its entry until every timer write held at that
+  // point, its own back-off among them, has reached the macro. The entry
+  // records the holds still ahead of it and is freed in the cycle that the
+  // last of them spends in the write register, so that a walker read decided
+  // after the release sees the written entry.
+  logic [TABLE_DEPTH-1:0]              entry_valid;
+  logic [TABLE_DEPTH-1:0][10:0]        entry_group;
+  logic [TABLE_DEPTH-1:0]              entry_decided;
+  logic [TABLE_DEPTH-1:0][SLICES-1:0]  entry_ahead;
+  logic [TABLE_DEPTH-1:0]              entry_done;
+  logic [TABLE_DEPTH-1:0]              entry_release;
+  logic [SLICES-1:0]                   done_found;
+  logic [2:0]                          free_index;
+  logic                                free_found;
 
   always_comb begin
     in_table = 1'b0;
@@ -337,32 +343,49 @@ module rmc_timer_walker
       nominate_index <= free_index;
   end
 
+  // Completions by group: a group is in the table at most once
   always_comb begin
-    done_count = '0;
-    for (int i = 0; i < SLICES; i++)
-      done_count = done_count + 3'(done_q[i]);
+    done_found = '0;
+    for (int e = 0; e < TABLE_DEPTH; e++) begin
+      entry_done[e] = entry_valid[e] && !entry_decided[e]
+                   && done_q[entry_group[e][10:9]]
+                   && entry_group[e][8:0] == done_group[entry_group[e][10:9]];
+      if (entry_done[e])
+        done_found[entry_group[e][10:9]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    release_count = '0;
+    for (int e = 0; e < TABLE_DEPTH; e++) begin
+      entry_release[e] = (entry_done[e] && hold_valid == '0)
+                      || (entry_decided[e] && entry_ahead[e] == '0);
+      release_count = release_count + 4'(entry_release[e]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
-      slice_pending <= '0;
+      entry_decided <= '0;
     end else begin
       for (int e = 0; e < TABLE_DEPTH; e++) begin
-        if (entry_valid[e] && done_q[entry_group[e][10:9]]) begin
-          if (entry_rank[e] == 3'd0)
-            entry_valid[e] <= 1'b0;
-          else
-            entry_rank[e] <= entry_rank[e] - 1'b1;
+        if (entry_release[e]) begin
+          entry_valid[e]   <= 1'b0;
+          entry_decided[e] <= 1'b0;
+        end else if (entry_done[e]) begin
+          entry_decided[e] <= 1'b1;
         end
+        if (entry_done[e])
+          entry_ahead[e] <= hold_valid & ~hold_write;
+        else
+          entry_ahead[e] <= entry_ahead[e] & ~hold_write;
       end
       if (nominate_q) begin
-        entry_valid[nominate_index] <= 1'b1;
-        entry_group[nominate_index] <= nominate_entry[37:27];
-        entry_rank[nominate_index]  <= 3'(slice_pending[nominate_slice] - 4'(done_q[nominate_slice]));
+        entry_valid[nominate_index]   <= 1'b1;
+        entry_decided[nominate_index] <= 1'b0;
+        entry_group[nominate_index]   <= nominate_entry[37:27];
       end
-      for (int i = 0; i < SLICES; i++)
-        slice_pending[i] <= slice_pending[i] + 4'(nominate_q && nominate_slice == 2'(i)) - 4'(done_q[i]);
     end
   end
 
@@ -397,7 +420,7 @@ module rmc_timer_walker
     table_claims <= 4'(TABLE_DEPTH) && fifo_claims <= 3'(FIFO_DEPTH));
   table_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(expired && !free_found));
   for (genvar i = 0; i < SLICES; i++) begin : g_done_check
-    done_without_entry: assert property (@(posedge clk) disable iff (!rst_n) done_q[i] |-> slice_pending[i] != 4'd0);
+    done_without_entry: assert property (@(posedge clk) disable iff (!rst_n) done_q[i] |-> done_found[i]);
   end
   no_nomination_while_full: assert property (@(posedge clk) disable iff (!rst_n) !(nominate_q && fifo_full));
 
