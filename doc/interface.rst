@@ -161,7 +161,9 @@ cycles later than usual until the ring is idle for a cycle.
 The response to a taken request has kind 2 (OK) or 3 (error), hop count 0,
 and the tag and address of the request. Its data is the read data, or 0 for a
 write or an error. It starts within 200 ``ring_clk`` cycles after the last
-word of the request while the core is out of reset and clear.
+word of the request while the core is out of reset and clear, provided the
+ring then leaves the node one idle input cycle for each word held in its
+buffer.
 
 6.2 Register map
 ----------------
@@ -292,9 +294,10 @@ listed below.
    * - A ring request executing when the core is reset
      - Answered with error. It is not executed after the reset.
    * - A ring request in the first cycles after the clear ends
-     - Answered with error until the core-ready indication has crossed into
-       ``ring_clk``, at most three ``ring_clk`` cycles after ``evt_ready``
-       first rises. Later requests are executed.
+     - A request whose handshake reaches the core before the clear ends is
+       answered with error, and one that reaches it later is executed. Every
+       request whose last word arrives after ``evt_ready`` has risen is
+       executed.
    * - A ring reset with a response pending
      - The core still executes the taken request, and its response is
        dropped. A request for this node that arrives after the ring reset,

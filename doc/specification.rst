@@ -23,10 +23,13 @@ The two levels are listed below.
 =====  ===========  =================  ==========================================
 Level  Module       Planned size       Macros
 =====  ===========  =================  ==========================================
-top    calella_rmc  35,000 instances   4 x fakeram_256x64, 1 x fakeram7_2048x39,
+top    calella_rmc  14,000 instances   4 x fakeram_256x64, 1 x fakeram7_2048x39,
                                        4 x rmc_slice (u_slice0 to u_slice3)
-slice  rmc_slice    60,000 instances   18 x fakeram_256x128
+slice  rmc_slice    30,000 instances   18 x fakeram_256x128
 =====  ===========  =================  ==========================================
+
+The planned sizes are those of the first synthesis at RECEIVERS = 16. The
+estimate before it was 35,000 instances for the top and 60,000 for each slice.
 
 The parameter RECEIVERS sets the receiver slots per group. It is 16 as planned
 and may be set from 8 to 16. It scales the receiver datapath of the slice, and
@@ -476,9 +479,10 @@ Across groups the order is free.
 
 Each slice has its own queue, a fakeram_256x64 FIFO of 256 requests with a
 small register FIFO at its output, written and read on alternate edges. The
-output takes the four queues in round-robin order. ``rtx_ready`` is registered
-at the east edge, and a two-entry output buffer there absorbs the one-cycle lag
-so that ``rtx_data`` holds while ``rtx_ready`` is low. Requests of one group
+output takes the four queues in round-robin order. ``rtx_ready`` drives only
+the load enables of the output register and a one-entry skid register at the
+east edge. The round robin sees only the skid register, so ``rtx_data`` holds
+while ``rtx_ready`` is low. Requests of one group
 leave in the order they were made.
 
 6.5 Register ring node
@@ -603,14 +607,17 @@ Ports                                    Delay       Left inside
 ``scan_in``, ``scan_out`` (shift modes)  4 ns        5.975 ns
 =======================================  ==========  ====================
 
-The input registers sit at the west end of the west channel and the output
-registers at the east end of the east channel, so each budget covers only a
-short wire. A retransmit output register in the spine would have about 30 ps
-to spare after 245 um of channel wire.
+The event input registers sit at the spine end of the west channel, so the
+input budget covers the 285 um channel wire. A register at the west end would
+leave the whole issue wire to the farthest east slice, about 450 um, for one
+cycle, and that wire alone took 1.28 ns at placement. The output registers sit
+at the east end of the east channel, because a retransmit output register in
+the spine would have about 30 ps to spare after 245 um of channel wire.
 
 Slice port budgets follow from the top floorplan. An issue leaves the top's
-input register at the west end of the west channel and passes the pseudo-event
-select in the spine, and the farthest slice pin is about 430 um away. A result
+input register at the spine end of the west channel and passes the
+pseudo-event select in the spine, and the farthest slice pin is about 150 um
+away. A result
 leaves a register beside the slice pins and crosses up to 150 um of spine. The
 slice therefore gets the budgets below in the functional modes, and 4 ns on
 its scan ports in the shift modes.
@@ -639,13 +646,23 @@ The design has three kinds of timing exception, each for the reason given.
 * ``clk`` and ``ring_clk`` are asynchronous clock groups. Every crossing passes
   a flag through an rmc_sync two-flop synchronizer, and the data that goes
   with the flag is held stable until the flag has been acknowledged.
-* Paths from ``rst_n`` and ``ring_rst_n`` are false. Both assert
-  asynchronously into an rmc_reset_sync, and the release is timed from its
-  output flop.
+* Paths from ``rst_n`` and ``ring_rst_n`` have a maximum delay and no hold
+  check. Both assert asynchronously into an rmc_reset_sync, and the release is
+  timed from its output flop. ``rst_n`` also reaches the synchronously reset
+  registers through the synchronizer's bypass, so it is bounded to two core
+  periods and takes hold from the third edge after assertion. The slice reset
+  pins are bounded to three periods, because every slice synchronizes the
+  reset again and ``evt_ready`` waits for every slice's ``sl_evt_ready``.
 * ``scan_en`` and ``test_mode`` are set by case analysis in each mode, because
   they are static in operation.
+* In the functional modes, setup from ``scan_in`` through the slice scan pins
+  is false. The scan input only reaches a scan flop's SI pin, which the flop
+  ignores while ``scan_en`` is 0, so no functional value depends on it. Hold
+  stays checked.
 
-There is no multicycle path.
+The layout flow times functional and shift paths with one SDC, in which the
+test inputs take the shift period as a multicycle path. The sign-off modes do
+not use that exception.
 
 10. Resets
 ==========
@@ -664,8 +681,9 @@ A core reset (``rst_n``) alone does the following.
 * Every core register returns to its reset value, including TIMEOUT,
   GROUP_MASK and the counters.
 * Queues, FIFOs and the outstanding-expiry table are emptied.
-* ``crd_valid`` and ``rtx_valid`` are low from the first ``clk`` edge after
-  ``rst_n`` falls.
+* ``crd_valid`` and ``rtx_valid`` are low from the third ``clk`` edge after
+  ``rst_n`` falls, because the assertion is timed to two periods. A core reset
+  pulse must therefore last at least three ``clk`` cycles.
 * After the release, a clear sequence writes every sequence entry inactive
   (256 cycles, both banks of every slice together) and every timer entry
   disarmed (2,048 cycles, in the top). ``evt_ready`` stays low until both have
@@ -673,8 +691,8 @@ A core reset (``rst_n``) alone does the following.
   then. Bitmap rows are left as they are, because a configuration write sets
   them before a group is used.
 * The ring node keeps forwarding. A ring request executing in the core is
-  answered with error, and requests taken during reset and clear are answered
-  with error.
+  answered with error, and requests that reach the core during reset and clear
+  are answered with error.
 
 A ring reset (``ring_rst_n``) alone does the following.
 
@@ -708,8 +726,10 @@ synchronizers are outside the chains.
 Clock gates are rmc_clock_gate wrappers around ICGx2_ASAP7_75t_R. Either
 ``scan_en`` or ``test_mode`` holds every gate open through its SE pin. Each
 slice gates its own clock with a root gate near its clock pin. The gate is
-enabled while an issue arrives or is in flight and during the clear sequence,
-and the few registers that form the enable run on the ungated clock. Synthesis
+enabled from registers only: the issue register, which runs on the ungated
+clock and loads every cycle, the stages in flight and the clear sequence.
+Synthesis ties the test pin of the gates that it infers low, so the layout
+flow connects those pins to ``scan_en`` after the floorplan. Synthesis
 adds enable-based gates on the pipeline registers. While the block is idle,
 only the timer walker, the input stage and the ring node run in the top.
 
@@ -723,7 +743,10 @@ Each slice is a near-square block of about 245 x 214 um. The 18 macros cover
 25,281 um2, and the cells are estimated at 7,200 um2 (60,000 instances at
 0.12 um2). At 62% utilization, counted as cells and macros over the core,
 this needs 32,481 / 0.62 = 52,389 um2, and 245 x 214 um gives 52,430 um2.
-The first synthesis replaces the cell estimate.
+The first synthesis gave 3,790 um2 of cells, and the routed slice holds about
+5,400 um2 with its clock tree and hold cells, 59% of the core. The outline is
+kept at the planned size, because the nine macros and five logic columns of a
+row set its width and the two macro rows with the centre band set its height.
 
 The slice is laid out as eight receiver lanes. Each lane holds the bank 0 and
 bank 1 macros of one receiver pair, upright, with their pin edges facing a
@@ -758,7 +781,8 @@ The outline follows from these parts.
 * Height: 2 x 214 + 12 = 440 um, an aspect ratio of 1.30.
 * Spine: 80 x 440 = 35,200 um2 holding 6,196 um2 of macros
   (4 x 16.72 x 42.0 and 20.33 x 166.6) and 4,200 um2 of cells (35,000 at
-  0.12 um2), 30% of its area.
+  0.12 um2), 30% of its area. The first synthesis gave 8,100 um2 of cells,
+  which the spine still holds.
 
 No plain channel is wider than 12 um.
 
