@@ -1,0 +1,103 @@
+# ============================================================================
+# check_common.tcl : shared steps of the sign-off scripts
+# ============================================================================
+
+# Verdict lines
+proc fail {message} {
+  puts "FAIL $::check_name: $message"
+  exit 1
+}
+
+proc figure {name value} {
+  puts [format "FIGURE %s %s" $name $value]
+}
+
+# Inputs
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "environment variable $name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "missing or empty input $path"
+  }
+  return $path
+}
+
+# Kit and macro libraries of one corner (SS, TT or FF)
+proc read_kit_libraries {corner} {
+  if {$corner ni {SS TT FF}} {
+    fail "unknown corner $corner"
+  }
+  set library_dir [need_env FLOW_HOME]/platforms/asap7/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
+      lassign [split $group _] family date
+      set name asap7sc7p5t_${family}_${vt}_${corner}_nldm_${date}.lib
+      if {[file exists $library_dir/$name.gz]} {
+        set name $name.gz
+      }
+      read_liberty [need_file $library_dir/$name]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
+    read_liberty [need_file $library_dir/$macro.lib]
+  }
+}
+
+# Top and slice netlists linked as one design
+proc read_flat_design {} {
+  read_verilog [need_file [need_env TOP_NETLIST]]
+  read_verilog [need_file [need_env SLICE_NETLIST]]
+  link_design calella_rmc
+  set slices [get_cells -quiet u_slice*]
+  if {[llength $slices] != 4} {
+    fail "expected four slice instances, found [llength $slices]"
+  }
+  foreach slice $slices {
+    if {[get_property $slice ref_name] ne "rmc_slice"} {
+      fail "[get_full_name $slice] is not an rmc_slice"
+    }
+  }
+  return $slices
+}
+
+# Parasitics of the top and of every slice copy
+proc read_flat_parasitics {slices} {
+  read_spef [need_file [need_env TOP_SPEF]]
+  set slice_spef [need_file [need_env SLICE_SPEF]]
+  foreach slice $slices {
+    read_spef -path [get_full_name $slice] $slice_spef
+  }
+}
+
+# Technology, kit and macro LEF, then one level's DEF
+proc read_layout {def} {
+  set lef_dir [need_env FLOW_HOME]/platforms/asap7/lef
+  read_lef [need_file $lef_dir/asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    read_lef [need_file $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
+    read_lef [need_file $lef_dir/$macro.lef]
+  }
+  if {[info exists ::env(BLOCK_LEFS)]} {
+    foreach lef $::env(BLOCK_LEFS) {
+      read_lef [need_file $lef]
+    }
+  }
+  read_def [need_file $def]
+  set block [[[ord::get_db] getChip] getBlock]
+  if {[llength [$block getInsts]] == 0} {
+    fail "$def holds no instances"
+  }
+  return $block
+}
+
+# Fill, decap and tap cells carry no logic
+proc is_physical_only {master} {
+  expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}}
+}
