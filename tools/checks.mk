@@ -1,0 +1,214 @@
+# ============================================================================
+# checks.mk : own sign-off checks and their failure cases
+# ============================================================================
+
+CHECK_DIR     := build/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 3600
+TIMER         ?= timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+LAYOUT_READER ?= timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_SIM     ?= timeout $(CHECK_TIMEOUT) poppy sim
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+KIT_DIR        = $(FLOW_HOME)/platforms/asap7
+KIT_LIBERTY    = $(foreach vt,RVT LVT SLVT,\
+                   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+KIT_RTL_MODELS = -v $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 -v $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v -nospecify
+
+SLICE_RESULTS ?= build/rmc_slice/results/asap7/rmc_slice/base
+TOP_RESULTS   ?= build/calella_rmc/results/asap7/calella_rmc/base
+SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+TOP_NETLIST   ?= $(TOP_RESULTS)/6_final.v
+SLICE_SPEF    ?= $(SLICE_RESULTS)/6_final.spef
+TOP_SPEF      ?= $(TOP_RESULTS)/6_final.spef
+SLICE_DEF     ?= $(SLICE_RESULTS)/6_final.def
+TOP_DEF       ?= $(TOP_RESULTS)/6_final.def
+SLICE_LEF     ?= $(SLICE_RESULTS)/rmc_slice.lef
+TOP_SDC       ?= constraints/calella_rmc.sdc
+
+check_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+CHECK_RTL   := $(call check_json,d["files"])
+CHECK_BENCH := $(call check_json,d["bench"]["files"])
+SRAM_MODELS := $(sort $(wildcard sim/fakeram*.v))
+
+FLAT_INPUTS = TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+              TOP_SPEF=$(TOP_SPEF) SLICE_SPEF=$(SLICE_SPEF)
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# The slice outline is sized for 62% utilization, and the band allows for
+# the tree and repair cells that come after the floorplan.
+SLICE_UTILIZATION = 57 67
+TOP_UTILIZATION   = 1 100
+MAX_SLVT_PCT      = 35
+MAX_LATENCY_PS    = 650
+MAX_SKEW_PS       = 120
+MAX_IDLE_PCT      = 15
+MIN_ANNOTATED_PCT = 95
+
+# Share of a trunk's wire on its own layers. The drops to the clock pin and
+# to the first cells must use lower layers, and they count against it.
+MIN_TRUNK_PCT     = 90
+
+CLOCK_LIMITS = MAX_LATENCY_PS=$(MAX_LATENCY_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) \
+               MIN_TRUNK_SHARE_PCT=$(MIN_TRUNK_PCT) \
+               SLICE_TRUNK_LAYERS="M5 M6" TOP_TRUNK_LAYERS="M6 M7"
+POWER_LIMITS = MAX_IDLE_RATIO_PCT=$(MAX_IDLE_PCT) MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT)
+
+# ----------------------------------------------------------------------------
+# Utilization and SLVT share
+# ----------------------------------------------------------------------------
+
+.PHONY: check-utilization check-vt
+check-utilization:
+	env CHECK_LEVEL=rmc_slice LEVEL_DEF=$(SLICE_DEF) \
+	  MIN_UTILIZATION_PCT=$(word 1,$(SLICE_UTILIZATION)) MAX_UTILIZATION_PCT=$(word 2,$(SLICE_UTILIZATION)) \
+	  $(LAYOUT_READER) scripts/utilization.tcl
+	env CHECK_LEVEL=calella_rmc LEVEL_DEF=$(TOP_DEF) BLOCK_LEFS=$(SLICE_LEF) \
+	  MIN_UTILIZATION_PCT=$(word 1,$(TOP_UTILIZATION)) MAX_UTILIZATION_PCT=$(word 2,$(TOP_UTILIZATION)) \
+	  $(LAYOUT_READER) scripts/utilization.tcl
+
+check-vt:
+	env CHECK_LEVEL=rmc_slice LEVEL_DEF=$(SLICE_DEF) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
+	  $(LAYOUT_READER) scripts/vt_share.tcl
+	env CHECK_LEVEL=calella_rmc LEVEL_DEF=$(TOP_DEF) BLOCK_LEFS=$(SLICE_LEF) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
+	  $(LAYOUT_READER) scripts/vt_share.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, flat over both levels at SS aged
+# ----------------------------------------------------------------------------
+
+.PHONY: check-clock-tree
+check-clock-tree:
+	env $(FLAT_INPUTS) $(CLOCK_LIMITS) CHECK_CORNER=SS SIGNOFF_MODE=func CHECK_SDC=$(TOP_SDC) \
+	  SLICE_DEF=$(SLICE_DEF) TOP_DEF=$(TOP_DEF) \
+	  $(TIMER) scripts/clock_tree.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing, one session for each mode and corner
+# ----------------------------------------------------------------------------
+
+FLAT_SCENES = $(foreach mode,func func_fresh shift shift_fresh,$(mode)-SS $(mode)-FF)
+
+.PHONY: check-flat-timing $(addprefix check-flat-,$(FLAT_SCENES))
+check-flat-timing: $(addprefix check-flat-,$(FLAT_SCENES))
+
+$(addprefix check-flat-,$(FLAT_SCENES)): check-flat-%:
+	@mkdir -p $(CHECK_DIR)/flat
+	env $(FLAT_INPUTS) CHECK_SDC=$(TOP_SDC) \
+	  SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(TIMER) scripts/flat_timing.tcl > $(CHECK_DIR)/flat/$*.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(CHECK_DIR)/flat/$*.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Idle and full-load power, from the bench on the final netlists
+# ----------------------------------------------------------------------------
+
+# The bench writes no files, so the simulator dumps the activity itself.
+$(CHECK_DIR)/power/cell_models.v: scripts/cell_models.py
+	python3 scripts/cell_models.py --output $@ --liberty $(KIT_LIBERTY)
+
+$(CHECK_DIR)/power/%.vcd: $(CHECK_DIR)/power/cell_models.v $(TOP_NETLIST) $(SLICE_NETLIST) $(CHECK_BENCH)
+	$(CHECK_SIM) $(CHECK_BENCH) $(TOP_NETLIST) $(SLICE_NETLIST) $(SRAM_MODELS) $< \
+	  --top calella_rmc_tb --seed 1 +test=$* +period_ns=0.854 -vcd $@ > $(@:.vcd=.log) 2>&1 \
+	  || { rm -f $@; tail -n 20 $(@:.vcd=.log); exit 1; }
+
+.PHONY: check-power
+check-power: $(CHECK_DIR)/power/idle.vcd $(CHECK_DIR)/power/workload.vcd
+	env $(FLAT_INPUTS) $(POWER_LIMITS) CHECK_CORNER=TT SIGNOFF_MODE=func CHECK_SDC=$(TOP_SDC) \
+	  ACTIVITY_SCOPE=calella_rmc_tb/dut \
+	  IDLE_ACTIVITY=$(CHECK_DIR)/power/idle.vcd FULL_ACTIVITY=$(CHECK_DIR)/power/workload.vcd \
+	  $(TIMER) scripts/power_ratio.tcl
+
+# ----------------------------------------------------------------------------
+# Four-state reset check on the RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: check-reset
+check-reset:
+	$(CHECK_SIM) $(CHECK_RTL) $(SRAM_MODELS) $(KIT_RTL_MODELS) tests/reset_xcheck_tb.sv \
+	  --top reset_xcheck_tb --seed 1
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of both levels
+# ----------------------------------------------------------------------------
+
+# Verilator by default; SCAN_SIM="poppy sim" runs the same harness in four
+# states, which also shows where an unknown value enters a chain.
+SCAN_HOLD = scan_en=1 test_mode=1 rst_n=1
+SCAN_SIM ?=
+
+.PHONY: check-scan check-scan-slice check-scan-top
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice:
+	python3 scripts/scan_shift.py --top rmc_slice --netlist $(SLICE_NETLIST) \
+	  --liberty $(KIT_LIBERTY) --model $(SRAM_MODELS) --clock clk --hold $(SCAN_HOLD) \
+	  --simulator-command "$(SCAN_SIM)" --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT) \
+	  --work $(CHECK_DIR)/scan/rmc_slice
+
+check-scan-top:
+	python3 scripts/scan_shift.py --top calella_rmc --netlist $(TOP_NETLIST) $(SLICE_NETLIST) \
+	  --liberty $(KIT_LIBERTY) --model $(SRAM_MODELS) --clock clk ring_clk \
+	  --hold $(SCAN_HOLD) ring_rst_n=1 --simulator-command "$(SCAN_SIM)" --threads $(CHECK_THREADS) \
+	  --timeout $(CHECK_TIMEOUT) --work $(CHECK_DIR)/scan/calella_rmc
+
+.PHONY: checks
+checks: check-utilization check-vt check-clock-tree check-flat-timing check-power check-reset check-scan
+
+# ----------------------------------------------------------------------------
+# Failure cases
+# ----------------------------------------------------------------------------
+
+# Each check must fail on its bad input, with a FAIL line.
+CASE_DIR  = tests/cases
+CASE_OUT  = $(CHECK_DIR)/cases
+CASE_FLAT = TOP_NETLIST=$(CASE_DIR)/flat/calella_rmc.v SLICE_NETLIST=$(CASE_DIR)/flat/rmc_slice.v \
+            TOP_SPEF=$(CASE_DIR)/flat/calella_rmc.spef SLICE_SPEF=$(CASE_DIR)/flat/rmc_slice.spef \
+            CHECK_SDC=$(CASE_DIR)/flat/case.sdc SIGNOFF_MODE=func
+
+define expect_failure
+	@mkdir -p $(CASE_OUT)
+	@if $(2) > $(CASE_OUT)/$(1).log 2>&1; then echo "$(1): passed its bad input"; exit 1; fi
+	@grep -q 'FAIL' $(CASE_OUT)/$(1).log || { echo "$(1): failed without a FAIL line"; tail -n 5 $(CASE_OUT)/$(1).log; exit 1; }
+	@echo "$(1): $$(grep -m 1 'FAIL' $(CASE_OUT)/$(1).log)"
+endef
+
+.PHONY: check-cases
+check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd
+	$(call expect_failure,utilization,env CHECK_LEVEL=rmc_slice LEVEL_DEF=$(CASE_DIR)/layout/dense_slvt.def \
+	  MIN_UTILIZATION_PCT=$(word 1,$(SLICE_UTILIZATION)) MAX_UTILIZATION_PCT=$(word 2,$(SLICE_UTILIZATION)) \
+	  $(LAYOUT_READER) scripts/utilization.tcl)
+	$(call expect_failure,vt_share,env CHECK_LEVEL=rmc_slice LEVEL_DEF=$(CASE_DIR)/layout/dense_slvt.def \
+	  MAX_SLVT_PCT=$(MAX_SLVT_PCT) $(LAYOUT_READER) scripts/vt_share.tcl)
+	$(call expect_failure,clock_tree,env $(CASE_FLAT) $(CLOCK_LIMITS) CHECK_CORNER=SS \
+	  SLICE_DEF=$(CASE_DIR)/flat/rmc_slice.def TOP_DEF=$(CASE_DIR)/flat/calella_rmc.def \
+	  $(TIMER) scripts/clock_tree.tcl)
+	$(call expect_failure,flat_timing,env $(CASE_FLAT) CHECK_CORNER=FF $(TIMER) scripts/flat_timing.tcl)
+	$(call expect_failure,power_ratio,env $(CASE_FLAT) $(POWER_LIMITS) CHECK_CORNER=TT \
+	  ACTIVITY_SCOPE=flat_tb/dut IDLE_ACTIVITY=$(CASE_OUT)/power/idle.vcd \
+	  FULL_ACTIVITY=$(CASE_OUT)/power/workload.vcd $(TIMER) scripts/power_ratio.tcl)
+	$(call expect_failure,reset_xcheck,$(CHECK_SIM) tests/reset_xcheck_tb.sv \
+	  $(CASE_DIR)/reset_xcheck/unknown_credit.sv --top reset_xcheck_tb --seed 1)
+	$(call expect_failure,scan_shift,python3 scripts/scan_shift.py --top shift_top \
+	  --netlist $(CASE_DIR)/scan_shift/broken_enable.v --liberty $(KIT_LIBERTY) \
+	  --clock clk --hold scan_en=1 --work $(CASE_OUT)/scan_shift)
+	$(call expect_failure,missing_input,env $(CASE_FLAT) CHECK_CORNER=SS SLICE_SPEF=$(CASE_OUT)/absent.spef \
+	  $(TIMER) scripts/flat_timing.tcl)
+
+$(CASE_OUT)/power/cell_models.v: scripts/cell_models.py
+	python3 scripts/cell_models.py --output $@ --liberty $(KIT_LIBERTY)
+
+$(CASE_OUT)/power/%.vcd: $(CASE_OUT)/power/cell_models.v $(CASE_DIR)/flat/flat_tb.sv
+	$(CHECK_SIM) $(CASE_DIR)/flat/flat_tb.sv $(CASE_DIR)/flat/calella_rmc.v $(CASE_DIR)/flat/rmc_slice.v $< \
+	  --top flat_tb --seed 1 +test=$* -vcd $@ > $(@:.vcd=.log) 2>&1 || { rm -f $@; exit 1; }
