@@ -1,0 +1,125 @@
+# ============================================================================
+# Makefile : build, test, layout and sign-off of Calella-RMC
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+LEVELS      := rmc_slice calella_rmc
+SIGNOFF     ?= signoff
+SIGNOFF_J   ?= 4
+RUN_DIR     := build/runs
+
+.PHONY: all
+all: bench synth
+
+include tools/sim.mk
+include tools/synth.mk
+include tools/pnr.mk
+include tools/eq.mk
+include tools/checks.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Bench in Verilator
+# ----------------------------------------------------------------------------
+.PHONY: bench
+bench: sim-all
+
+# ----------------------------------------------------------------------------
+# Documents
+# ----------------------------------------------------------------------------
+.PHONY: docs
+docs:
+	for file in doc/*.rst README.rst runs/*.rst; do \
+	  [ -e "$$file" ] || continue; \
+	  python3 -m docutils --halt=warning --report=warning "$$file" /dev/null || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Function: bench, mutants and coverage under the sign-off command
+# ----------------------------------------------------------------------------
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+.PHONY: function $(addprefix function-,$(LEVELS))
+function: $(addprefix function-,$(LEVELS))
+
+$(addprefix function-,$(LEVELS)): function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_J) --only $(FUNCTION_CHECKS) --out $(RUN_DIR)/$*-function
+
+# ----------------------------------------------------------------------------
+# Layout of both levels, early constraint check and floorplan targets
+# ----------------------------------------------------------------------------
+.PHONY: layout slice top
+slice: rmc_slice-final
+top: calella_rmc-final
+layout: slice top
+
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: %-placed
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_J) --early build/$*/placed.def --out $(RUN_DIR)/$*-early
+
+.PHONY: floorplan-check
+floorplan-check: $(addsuffix -check,$(LEVELS))
+
+# Router violations and negative slack that signoff/pending does not list
+.PHONY: flow-gate $(addprefix flow-gate-,$(LEVELS))
+flow-gate: $(addprefix flow-gate-,$(LEVELS))
+
+$(addprefix flow-gate-,$(LEVELS)): flow-gate-%: %-final
+	python3 scripts/flow_gate.py --level $* --pending signoff/pending \
+	  --finish build/$*/reports/asap7/$*/base/6_finish.rpt \
+	  --drc build/$*/reports/asap7/$*/base/5_route_drc.rpt \
+	  --def build/$*/final.def --lefs "$($*_LEFS)"
+
+# The gate must fail on a layout with a bad figure of each kind
+GATE_CASE := tests/cases/flow_gate
+
+.PHONY: flow-gate-case
+flow-gate-case:
+	! python3 scripts/flow_gate.py --level case --pending $(GATE_CASE)/pending \
+	  --finish $(GATE_CASE)/bad_finish.rpt --drc $(GATE_CASE)/bad_drc.rpt --def $(GATE_CASE)/bad.def \
+	  --lefs "$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef" > build/flow_gate_case.log
+	for item in setup drc unrouted supply macros; do \
+	  grep -q "^MISS flow-case-$$item$$" build/flow_gate_case.log || { echo "gate missed $$item"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEW_DIR := build/views
+
+.PHONY: views $(addprefix views-,$(LEVELS))
+views: $(addprefix views-,$(LEVELS))
+
+$(addprefix views-,$(LEVELS)): views-%: %-final
+	$(MAKE) -f tools/pnr.mk $*-views
+	mkdir -p $(VIEW_DIR)/$*
+	cp build/$*/final.gds $(VIEW_DIR)/$*/$*.gds
+	cp $($*_RESULTS)/6_final.v $(VIEW_DIR)/$*/$*.v
+	cp $($*_RESULTS)/6_final.spef $(VIEW_DIR)/$*/$*.spef
+	cp $($*_RESULTS)/6_final.sdc $(VIEW_DIR)/$*/$*.sdc
+	cp $($*_RESULTS)/$*.lef $(VIEW_DIR)/$*/$*.lef
+	cp $($*_RESULTS)/$*_slow.lib $(VIEW_DIR)/$*/$*_slow.lib
+	cp $($*_RESULTS)/$*_fast.lib $(VIEW_DIR)/$*/$*_fast.lib
+
+# ----------------------------------------------------------------------------
+# Sign-off: every level from a clean build, then the project's own checks
+# ----------------------------------------------------------------------------
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: signoff-rmc_slice signoff-calella_rmc checks
+
+signoff-rmc_slice: rmc_slice-final
+	$(SIGNOFF) run signoff/rmc_slice.toml -j $(SIGNOFF_J)
+
+signoff-calella_rmc: calella_rmc-final signoff-rmc_slice
+	$(SIGNOFF) run signoff/calella_rmc.toml -j $(SIGNOFF_J)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci: docs flow-gate-case function early floorplan-check flow-gate equivalence
+	@echo "CI PASS"
