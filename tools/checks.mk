@@ -143,10 +143,11 @@ check-reset:
 # Scan shift through every chain of both levels
 # ----------------------------------------------------------------------------
 
-# Verilator by default; SCAN_SIM="poppy sim" runs the same harness in four
-# states, which also shows where an unknown value enters a chain.
+# The four-state simulator by default, about 30 s for the top against an hour
+# in Verilator (SCAN_SIM= empty); it also shows where an unknown value enters
+# a chain.
 SCAN_HOLD = scan_en=1 test_mode=1 rst_n=1
-SCAN_SIM ?=
+SCAN_SIM ?= poppy sim
 
 .PHONY: check-scan check-scan-slice check-scan-top
 check-scan: check-scan-slice check-scan-top
