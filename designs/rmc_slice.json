@@ -53,6 +53,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

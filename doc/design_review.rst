@@ -31,8 +31,9 @@ specification.
        the active receivers of the 65 - W slots from the next PSN's slot).
        A refused transmit changes only its counter. The U loop is timed
        with this logic in it.
-     - ``+test=window`` at W = 64 and W = 2 in a hot group, placed timing
-       of the U loop
+     - ``+test=window`` (cases ``full_window_w64`` and
+       ``full_window_w2``), ``+test=hot`` at W = 64 and W = 2 in a hot
+       group, placed timing of the U loop
    * - 2
      - The credit does not fit 64 bits and can be negative. Group, base and
        next PSN take 59 bits, the credits left range from -63 to 64 and
@@ -64,8 +65,8 @@ specification.
        from the registered per-slot AND. A pseudo-event shares a slot with
        an event for another slice and takes a slot of its own only after
        256 slots, at most one in 256 (583.2 M/s).
-     - ``+test=loss`` at or below 2.014 cycles per event,
-       ``+test=workload`` with no nomination in a long busy run
+     - ``+test=loss`` at or below 2.014 cycles per event, and with no
+       nomination in a long busy run
    * - 5
      - A stale nomination re-arms an idle group and requests an unsent PSN.
        With guard 1000 and next 1001, the walker nominates while the last
@@ -76,8 +77,8 @@ specification.
      - An expiry that finds nothing outstanding disarms. One that guards
        the current base retransmits and backs off. Any other expiry writes
        nothing.
-     - ``+test=retransmit`` with the last ACK racing a nomination, message
-       model
+     - ``+test=retransmit`` with the last ACK racing a nomination (and
+       case ``expiry_races_progress``), message model
    * - 6
      - SRAM contents are undefined after reset, and a reset in mid-traffic
        leaves torn state. At power-on the timer array is X, so nominations
@@ -193,7 +194,9 @@ further cases. Its findings are listed below.
      - An outstanding-expiry table of 8 entries holds each group from
        nomination until its expiry is decided and its timer write applied,
        and the walker does not nominate a group in it.
-     - ``+test=backpressure`` with expiring groups, ``+test=retransmit``
+     - ``+test=backpressure`` and ``+test=loss`` (case
+       ``repeated_nomination``), which read EXPIRIES while an expiry waits
+       laps for a queue entry
    * - 6
      - Two credits can leave in consecutive cycles. An event for slice 0
        and an expiry for slice 1 issued in one slot make two credits in
@@ -203,7 +206,8 @@ further cases. Its findings are listed below.
      - ``crd_valid`` may be high in every cycle and the scheduler takes
        one credit per cycle. A four-entry FIFO per slice and a round-robin
        merge send them one per cycle.
-     - ``+test=loss``, where expiries share slots with events
+     - ``+test=loss``, where expiries share slots with events and an
+       expiry's credit must leave next to an event's, ``+test=hot``
 
 Later work that changes the architecture gets the same review before it is
 built, and its findings are added here.

@@ -152,6 +152,7 @@ package rmc_reference_pkg;
     timer_state_t    timers [$];
     longint          matched_id;
     longint          last_expiry;
+    longint          expiry_cycles [$];
 
     function new(int index);
       number      = index;
@@ -568,6 +569,7 @@ package rmc_reference_pkg;
       end
       expiries++;
       group.last_expiry = cycle;
+      group.expiry_cycles.push_back(cycle);
 
       if (!group.processed.busy) begin
         timer_state_t state;
@@ -676,6 +678,8 @@ package rmc_reference_pkg;
         fail($sformatf("unexpected credit at cycle %0d: %s", cycle, credit_text(word)));
     endfunction
 
+    // An optional request followed by a required one with the same word can
+    // be either; the required one is taken and the optional one stays open.
     function bit match_request(bit [63:0] word);
       rmc_group group;
       group = groups[word[10:0]];
@@ -684,6 +688,18 @@ package rmc_reference_pkg;
           for (int k = 0; k < i; k++)
             if (!group.requests[k].optional)
               return 1'b0;
+          if (group.requests[i].optional)
+            for (int j = i + 1; j < group.requests.size(); j++) begin
+              if (group.requests[j].word == word && !group.requests[j].optional) begin
+                requests_owed--;
+                group.requests.delete(j);
+                for (int k = 0; k < i; k++)
+                  void'(group.requests.pop_front());
+                return 1'b1;
+              end
+              if (!group.requests[j].optional)
+                break;
+            end
           for (int k = 0; k <= i; k++) begin
             if (!group.requests[0].optional)
               requests_owed--;
