@@ -152,11 +152,13 @@ if {[info exists ::sdc_for_synthesis]} {
   set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 } else {
   # Each reset is asserted asynchronously and released through its own
-  # synchroniser, so it has a bound and no hold check. The assertion reaches
-  # the synchronously reset registers at any time within a cycle, so the
-  # first edge after it may resolve either way. The core reset is bounded to
-  # two periods, which makes it take hold from the third edge after
-  # assertion, and the ring reset to one of its own periods.
+  # synchroniser, so it has a bound and no hold check. While test_mode is
+  # high (shift) or free (the flow's own mode), the synchroniser's bypass
+  # passes the assertion straight to the synchronously reset registers at
+  # any time within a cycle. The core reset is therefore bounded to two
+  # periods and takes hold from the third edge after assertion, and the ring
+  # reset to one of its own periods. In the functional modes the bypass is
+  # cut by case analysis and the bound reaches only the synchroniser's clear.
   set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
@@ -171,12 +173,19 @@ if {[info exists ::sdc_for_synthesis]} {
 # The bound is given from the reset synchroniser's output and, for the
 # asynchronous assertion through its flops, from the rst_n port too, since
 # the port's own bound would win there.
+# A slice read as its timing view ends the path at its reset pin. Read flat,
+# that pin is hierarchical and the path passes it, so the bound names it as
+# -through there.
 set slice_reset_bound [expr {3 * 854}]
 set slice_resets [get_pins {u_slice0/rst_n u_slice1/rst_n u_slice2/rst_n u_slice3/rst_n}]
-set_max_delay -ignore_clock_latency $slice_reset_bound -to $slice_resets
-set_false_path -hold -to $slice_resets
+set slice_reset_side -to
+if {[llength [get_cells -quiet u_slice0/*]] > 0} {
+  set slice_reset_side -through
+}
+set_max_delay -ignore_clock_latency $slice_reset_bound $slice_reset_side $slice_resets
+set_false_path -hold $slice_reset_side $slice_resets
 if {![info exists ::sdc_for_synthesis]} {
-  set_max_delay -ignore_clock_latency $slice_reset_bound -from [get_ports rst_n] -to $slice_resets
+  set_max_delay -ignore_clock_latency $slice_reset_bound -from [get_ports rst_n] $slice_reset_side $slice_resets
 }
 
 # ----------------------------------------------------------------------------

@@ -77,11 +77,11 @@ set_load 4 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The budgets split each cycle with the top. An issue leaves the top's input
-# register at the west end of the west channel and passes the pseudo-event
-# select in the spine. The farthest slice pin is 430 um away (245 um of
-# channel, 80 um of spine, 107 um along the slice edge). At 0.5 ps/um of
-# buffered wire in the aged slow corner, plus 60 ps from clock to output and
-# 80 ps of select, the top needs 355 ps and keeps 400 ps. The slice keeps
+# register at the spine end of the west channel and passes the pseudo-event
+# select in the spine. The farthest slice pin is about 254 um away (104 um
+# across and 149 um along the spine). At 0.5 ps/um of buffered wire in the
+# aged slow corner, plus 60 ps from clock to output and 80 ps of select, the
+# top needs about 270 ps and keeps 400 ps. The slice keeps
 # 429 ps for its group compare and the lanes' select copies.
 # Results leave registers beside the slice pins and cross up to 150 um of
 # spine into the credit merge, the retransmit queue and the timer write

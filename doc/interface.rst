@@ -111,7 +111,10 @@ consecutive cycles, and any two cycles in which it is high are an even number
 of cycles apart. With ``evt_valid`` held high and no other limit, an event is
 accepted every two cycles. ``evt_ready`` is low during core reset and the
 clear sequence, while a retransmit queue is nearly full, and in a slot that a
-pseudo-event takes for itself (specification, section 6.1).
+pseudo-event takes for itself (specification, section 6.1). A queue counts as
+nearly full when its used entries plus the NACKs and expiries issued to its
+slice in the last eight cycles exceed 252, which is 256 less a reserve of four
+for the issues of two slots and the one-cycle lag of this registered test.
 
 4. Credits
 ==========

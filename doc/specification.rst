@@ -608,7 +608,7 @@ Ports                                    Delay       Left inside
 =======================================  ==========  ====================
 
 The event input registers sit at the spine end of the west channel, so the
-input budget covers the 285 um channel wire. A register at the west end would
+input budget covers the channel wire of about 260 um. A register at the west end would
 leave the whole issue wire to the farthest east slice, about 450 um, for one
 cycle, and that wire alone took 1.28 ns at placement. The output registers sit
 at the east end of the east channel, because a retransmit output register in
@@ -616,8 +616,8 @@ the spine would have about 30 ps to spare after 245 um of channel wire.
 
 Slice port budgets follow from the top floorplan. An issue leaves the top's
 input register at the spine end of the west channel and passes the
-pseudo-event select in the spine, and the farthest slice pin is about 150 um
-away. A result
+pseudo-event select in the spine, and the farthest slice pin is about 254 um
+away (104 um across and 149 um along the spine), which takes about 270 ps. A result
 leaves a register beside the slice pins and crosses up to 150 um of spine. The
 slice therefore gets the budgets below in the functional modes, and 4 ns on
 its scan ports in the shift modes.
@@ -648,9 +648,12 @@ The design has three kinds of timing exception, each for the reason given.
   with the flag is held stable until the flag has been acknowledged.
 * Paths from ``rst_n`` and ``ring_rst_n`` have a maximum delay and no hold
   check. Both assert asynchronously into an rmc_reset_sync, and the release is
-  timed from its output flop. ``rst_n`` also reaches the synchronously reset
+  timed from its output flop. While ``test_mode`` is high, and in the layout
+  flow where it is free, ``rst_n`` also reaches the synchronously reset
   registers through the synchronizer's bypass, so it is bounded to two core
-  periods and takes hold from the third edge after assertion. The slice reset
+  periods and takes hold from the third edge after assertion. In the
+  functional modes the bypass is cut and the bound reaches only the
+  synchronizer's clear. The slice reset
   pins are bounded to three periods, because every slice synchronizes the
   reset again and ``evt_ready`` waits for every slice's ``sl_evt_ready``.
 * ``scan_en`` and ``test_mode`` are set by case analysis in each mode, because
@@ -672,7 +675,7 @@ released through an rmc_reset_sync wrapper in two flops. The wrapper holds the
 only asynchronously reset flop of the design (DFFASRHQNx1), because the kit's
 scan flops have none. All other logic resets synchronously from its output,
 so the clock must run while reset is low. Each reset must stay low for at
-least two cycles of its clock. Every slice synchronizes the top's core reset
+least three cycles of its clock. Every slice synchronizes the top's core reset
 again in its own rmc_reset_sync. In the shift modes ``test_mode`` bypasses the
 synchronizers, so the reset pins control the logic directly.
 
