@@ -173,6 +173,9 @@ if {[info exists ::sdc_for_synthesis]} {
 # The bound is given from the reset synchroniser's output and, for the
 # asynchronous assertion through its flops, from the rst_n port too, since
 # the port's own bound would win there.
+# The slice's own crossing check shows that its reset pin reaches only the
+# clear pins of its two-stage synchroniser in the functional modes, so a
+# removal miss there can only move that slice's release by one cycle.
 # A slice read as its timing view ends the path at its reset pin. Read flat,
 # that pin is hierarchical and the path passes it, so the bound names it as
 # -through there.
@@ -192,7 +195,9 @@ if {![info exists ::sdc_for_synthesis]} {
 # Scan into the slices in the functional modes
 # ----------------------------------------------------------------------------
 # The functional modes hold scan_en low by case analysis, so each slice's
-# scan_in reaches only deselected SI pins inside the slice. Neither the
+# scan_in reaches only deselected SI pins inside the slice. The equivalence
+# proof of each level against its RTL, with scan_en held at 0, shows that no
+# register or output depends on scan_in there. Neither the
 # slice's view nor the flop's setup arc shows that, so setup from scan_in
 # through the slice pins is false there. Hold stays checked. The exception
 # names the pins as -through, which serves the view and the flat netlist.
