@@ -50,3 +50,43 @@ puts "scan swap: $swapped flops to SDFH, [llength $kept] kept"
 foreach name $kept {
   puts "  not scanned: $name"
 }
+
+# ------------------------------------------------------------------------------
+# Clock gates in shift
+# ------------------------------------------------------------------------------
+# Synthesis ties the test pin of the gates that it infers low, so the flops
+# behind them would not shift. Each such gate takes scan_en on its test pin;
+# gates that the RTL places keep their own test enable.
+set opened 0
+set dead_ties {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^ICGx} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if { $test_net != "NULL" } {
+    set driver ""
+    foreach iterm [$test_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if { ![regexp {^TIELO} $driver] } {
+      continue
+    }
+    $test_pin disconnect
+    if { [llength [$test_net getITerms]] == 1 && [llength [$test_net getBTerms]] == 0 } {
+      lappend dead_ties $test_net
+    }
+  }
+  $test_pin connect $scan_enable
+  incr opened
+}
+foreach net [lsort -unique $dead_ties] {
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan swap: $opened inferred clock gates opened by scan_en, [llength [lsort -unique $dead_ties]] tie cells removed"
