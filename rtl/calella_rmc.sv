@@ -278,11 +278,38 @@ module calella_rmc
   );
 
   // ---------------------------------------------------------------------------
+  // Clock gate control
+  // ---------------------------------------------------------------------------
+  // Every issue to a slice holds the output units' gates open for long enough
+  // that its results, eight cycles later, find the gates open. The units keep
+  // their own gates open after that until they have drained.
+  localparam int ACTIVE_CYCLES = 16;
+
+  logic       test_enable;
+  logic [4:0] active_count;
+  logic       active;
+
+  assign test_enable = scan_en || test_mode;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      active_count <= '0;
+    else if (|sl_evt_valid)
+      active_count <= 5'(ACTIVE_CYCLES);
+    else if (active)
+      active_count <= active_count - 1'b1;
+  end
+
+  assign active = (active_count != 5'd0);
+
+  // ---------------------------------------------------------------------------
   // Credit merge
   // ---------------------------------------------------------------------------
   rmc_credit_merge u_credit_merge (
     .clk         (clk),
     .rst_n       (core_reset_n),
+    .test_enable (test_enable),
+    .active      (active),
     .slice_valid (sl_crd_valid),
     .slice_data  (sl_crd_data),
     .crd_valid   (crd_valid),
@@ -309,6 +336,8 @@ module calella_rmc
     rmc_rtx_queue u_queue (
       .clk             (clk),
       .rst_n           (core_reset_n),
+      .test_enable     (test_enable),
+      .active          (active),
       .write_phase     (phase),
       .push            (sl_rtx_valid[i]),
       .push_data       (request),
@@ -323,6 +352,8 @@ module calella_rmc
   rmc_rtx_output u_rtx_output (
     .clk         (clk),
     .rst_n       (core_reset_n),
+    .test_enable (test_enable),
+    .active      (active),
     .queue_valid (queue_valid),
     .next_valid  (queue_next_valid),
     .queue_head  (queue_head),
@@ -387,6 +418,7 @@ module calella_rmc
   rmc_ring_regs u_ring_regs (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .test_enable      (test_enable),
     .core_ready       (core_ready),
     .ring_request     (ring_request),
     .request_write    (request_write),
@@ -407,6 +439,7 @@ module calella_rmc
     .event_accepted   (event_accepted),
     .credit_sent      (crd_valid),
     .retransmit_sent  (rtx_valid && rtx_ready),
+    .retransmit_valid (rtx_valid),
     .expiry_nominated (expiry_nominated),
     .stat_valid       (sl_crd_stat_valid),
     .status           (sl_crd_status)

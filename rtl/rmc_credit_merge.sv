@@ -7,6 +7,8 @@ module rmc_credit_merge
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
+  input  logic                         active,
   input  logic [SLICES-1:0]            slice_valid,
   input  logic [SLICES-1:0][63:0]      slice_data,
   output logic                         crd_valid,
@@ -20,6 +22,29 @@ module rmc_credit_merge
   logic [SLICES-1:0]       next_valid;
   logic [SLICES-1:0]       grant;
   logic [63:0]             granted_data;
+  logic                    gate_open;
+  logic                    gated_clk;
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // The gate opens while the slices hold issues that will return a credit and
+  // stays open until every queue and the output register have drained. Its
+  // enable is a register of its own, because the gate sits near the clock
+  // root and sees the clock early.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      gate_open <= 1'b1;
+    else
+      gate_open <= active || crd_valid || (|grant) || (|queue_valid);
+  end
+
+  rmc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open),
+    .test_enable (test_enable),
+    .gclk        (gated_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Queue per slice
@@ -39,7 +64,7 @@ module rmc_credit_merge
       .WIDTH (64),
       .DEPTH (DEPTH)
     ) u_fifo (
-      .clk       (clk),
+      .clk       (gated_clk),
       .rst_n     (rst_n),
       .push      (slice_valid[i]),
       .push_data (credit),
@@ -59,7 +84,7 @@ module rmc_credit_merge
   rmc_round_robin #(
     .WAYS (SLICES)
   ) u_arbiter (
-    .clk          (clk),
+    .clk          (gated_clk),
     .rst_n        (rst_n),
     .next_request (next_valid),
     .advance      (|grant),
@@ -75,14 +100,14 @@ module rmc_credit_merge
   // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n)
       crd_valid <= 1'b0;
     else
       crd_valid <= |grant;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (|grant)
       crd_data <= granted_data;
   end

@@ -7,6 +7,7 @@ module rmc_ring_regs
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic                    core_ready,
 
   // Handshake with the ring node, held stable by the sending side
@@ -35,6 +36,7 @@ module rmc_ring_regs
   input  logic                    event_accepted,
   input  logic                    credit_sent,
   input  logic                    retransmit_sent,
+  input  logic                    retransmit_valid,
   input  logic                    expiry_nominated,
   input  logic [SLICES-1:0]       stat_valid,
   input  logic [SLICES-1:0][2:0]  status
@@ -86,50 +88,74 @@ module rmc_ring_regs
     end
   end
 
+  // The counter gate opens with any counted source, so the increment
+  // registered beside it finds the gate open on the next edge, and it stays
+  // open one edge more while the counters settle their carry registers.
+  // rtx_valid stands for a sent request, because rtx_ready arrives too late
+  // for the enable.
+  logic counter_open;
+  logic counter_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      counter_open <= 1'b1;
+    else
+      counter_open <= event_accepted || credit_sent || retransmit_valid || expiry_nominated || (|stat_valid)
+                      || count_event || count_credit || count_retransmit || count_expiry
+                      || (count_dropped != 3'd0) || (count_refused != 3'd0) || (count_ignored != 3'd0);
+  end
+
+  rmc_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_open),
+    .test_enable (test_enable),
+    .gclk        (counter_clk)
+  );
+
   rmc_counter u_events (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .increment ({2'd0, count_event}),
     .count     (events)
   );
 
   rmc_counter u_credits (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .increment ({2'd0, count_credit}),
     .count     (credits)
   );
 
   rmc_counter u_retransmits (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .increment ({2'd0, count_retransmit}),
     .count     (retransmits)
   );
 
   rmc_counter u_expiries (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .increment ({2'd0, count_expiry}),
     .count     (expiries)
   );
 
   rmc_counter u_dropped (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .increment (count_dropped),
     .count     (dropped)
   );
 
   rmc_counter u_refused (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .increment (count_refused),
     .count     (refused)
   );
 
   rmc_counter u_ignored (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .increment (count_ignored),
     .count     (ignored)

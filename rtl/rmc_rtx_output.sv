@@ -7,6 +7,8 @@ module rmc_rtx_output
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
+  input  logic                    active,
   input  logic [SLICES-1:0]       queue_valid,
   input  logic [SLICES-1:0]       next_valid,
   input  logic [SLICES-1:0][63:0] queue_head,
@@ -22,6 +24,27 @@ module rmc_rtx_output
   logic              output_free;
   logic [SLICES-1:0] grant;
   logic [63:0]       granted_data;
+  logic              gate_open;
+  logic              gated_clk;
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // Open while requests are due or queued and until the output has drained,
+  // from a register so that the enable is early at the gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      gate_open <= 1'b1;
+    else
+      gate_open <= active || rtx_valid || skid_valid || (|grant) || (|queue_valid) || (|next_valid);
+  end
+
+  rmc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open),
+    .test_enable (test_enable),
+    .gclk        (gated_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Round robin
@@ -31,7 +54,7 @@ module rmc_rtx_output
   rmc_round_robin #(
     .WAYS (SLICES)
   ) u_arbiter (
-    .clk          (clk),
+    .clk          (gated_clk),
     .rst_n        (rst_n),
     .next_request (next_valid),
     .advance      (picked),
@@ -52,7 +75,7 @@ module rmc_rtx_output
   // ---------------------------------------------------------------------------
   assign output_free = !rtx_valid || rtx_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       rtx_valid  <= 1'b0;
       skid_valid <= 1'b0;
@@ -68,7 +91,7 @@ module rmc_rtx_output
 
   // rtx_ready arrives late, so it only enables the output register. The
   // register also loads when nothing is granted, while rtx_valid falls.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (output_free)
       rtx_data <= skid_valid ? skid_data : granted_data;
     if (picked)

@@ -5,6 +5,8 @@
 module rmc_rtx_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        active,
   input  logic        write_phase,
   input  logic        push,
   input  logic [63:0] push_data,
@@ -28,11 +30,32 @@ module rmc_rtx_queue (
   logic [63:0] sram_rdata;
   logic [1:0]  output_count;
   logic        output_full;
+  logic        gate_open;
+  logic        gated_clk;
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // Open while a request may still come from the slice and until the queue
+  // is empty, from a register so that the enable is early at the gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      gate_open <= 1'b1;
+    else
+      gate_open <= active || stage_valid || (stored != 9'd0) || read_pending || (output_count != 2'd0);
+  end
+
+  rmc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open),
+    .test_enable (test_enable),
+    .gclk        (gated_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Input stage
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n)
       stage_valid <= 1'b0;
     else if (push)
@@ -41,7 +64,7 @@ module rmc_rtx_queue (
       stage_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (push)
       stage_data <= push_data;
   end
@@ -55,7 +78,7 @@ module rmc_rtx_queue (
   assign sram_read  = !write_phase && (stored != 9'd0)
                       && ({1'b0, output_count} + {1'b0, read_pending} < 3'(OUTPUT_DEPTH));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -75,7 +98,7 @@ module rmc_rtx_queue (
   end
 
   rmc_sram_256x64 u_sram (
-    .clk   (clk),
+    .clk   (gated_clk),
     .ce    (sram_write || sram_read),
     .we    (sram_write),
     .addr  (sram_write ? write_pointer : read_pointer),
@@ -92,7 +115,7 @@ module rmc_rtx_queue (
     .WIDTH (64),
     .DEPTH (OUTPUT_DEPTH)
   ) u_output (
-    .clk       (clk),
+    .clk       (gated_clk),
     .rst_n     (rst_n),
     .push      (read_pending),
     .push_data (sram_rdata),
