@@ -734,7 +734,11 @@ clock and loads every cycle, the stages in flight and the clear sequence.
 Synthesis ties the test pin of the gates that it infers low, so the layout
 flow connects those pins to ``scan_en`` after the floorplan. Synthesis
 adds enable-based gates on the pipeline registers. While the block is idle,
-only the timer walker, the input stage and the ring node run in the top.
+only the timer walker, the input stage and the ring node run in the top. The
+top's credit merge, each retransmit queue, the retransmit output and the
+counters sit behind coarse gates of their own. Each gate opens from a register
+for 16 cycles after any issue to a slice, which covers the eight cycles until
+its results arrive, and stays open while its unit holds data.
 
 12. Floorplan
 =============
