@@ -147,9 +147,9 @@ workload           = "test=workload"
 from_ns            = "workload_start_ns"
 to_ns              = "workload_end_ns"
 # Each slice draws its 18 macros (45 mW) and its cells at full load. The
-# slice's own sign-off run measured 87.1 mW for both together at TT
-# (runs/slice_signoff_first.rst).
-macro_mw.rmc_slice = 87.1
+# slice's own sign-off run measured 84.4 mW for both together at TT
+# (runs/slice_signoff_second.rst).
+macro_mw.rmc_slice = 84.4
 
 # Bumps: a staggered array with each rail's bumps 43.2 um apart, every bump
 # over an M9 strap of its net. A bump's 16 um pad is taken as three feed
