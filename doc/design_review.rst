@@ -211,3 +211,75 @@ further cases. Its findings are listed below.
 
 Later work that changes the architecture gets the same review before it is
 built, and its findings are added here.
+
+3. Changes after the first layouts
+==================================
+
+The first layouts moved the event input registers, the slice's root gate
+enable, the test pins of the inferred clock gates, the reset bounds and the
+top's clock gating. These changes were reviewed in the same way, and the
+findings and the faults that led to them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - From input registers at the west end of the west channel, the issue
+       wire to the east slices is about 450 um and took 1.28 ns at
+       placement (-548 ps).
+     - serious
+     - The input registers sit at the spine end of the channel, so the
+       489 ps input budget covers the channel wire and the issue wire is
+       at most about 254 um (about 270 ps of the slice's 400 ps).
+     - top placement and flat timing, ``runs/01_top_event_registers.rst``
+   * - 2
+     - The slice's root gate took its enable straight from ``sl_evt_valid``,
+       which arrives 400 ps into the cycle at a gate clocked about 300 ps
+       early, and missed by 2.6 ps after the clock tree.
+     - serious
+     - The issue register runs on the free clock and the gate opens from
+       registers only. The edge schedule and latency are unchanged.
+     - slice sign-off slack, ``+test=latency``
+   * - 3
+     - Synthesis ties the test pins of its clock gates low, so the flops
+       behind them do not shift: 144 wrong bits in the slice and 1,342 in
+       the top.
+     - serious
+     - The flow connects each such pin to ``scan_en`` after the floorplan.
+     - scan shift check of both levels
+   * - 4
+     - The slice reset bound named the slice reset pins with ``-to``, which
+       matches nothing in a flat netlist, so flat timing never applied it.
+       The written reason for the core reset's two-period bound named a
+       bypass that the functional modes cut.
+     - minor
+     - Flat timing names the pins with ``-through``, and the reason now
+       names the shift modes and the flow, where the bypass is live. A
+       reset pulse lasts at least three cycles.
+     - flat timing check, early sign-off of the top
+   * - 5
+     - A gate on the dispatch logic cannot open a cycle ahead of an event,
+       because ``evt_valid`` is an input. Closed while idle it either
+       freezes ``evt_ready`` low and deadlocks, or high and admits two
+       events in consecutive cycles.
+     - serious
+     - The input stage, admission and issue stay on the free clock, as the
+       plan says. Only the credit merge, the retransmit queues and output
+       and the counters are gated.
+     - every bench run, with the check that ``evt_ready`` is never high
+       twice in a row
+   * - 6
+     - The slice's IR-drop run was fed only at the bump positions over one
+       copy, and read 3.19% on VSS, although the top joins every slice M6
+       pin through its M7 straps.
+     - minor
+     - The slice is fed at each of the top grid's 920 vias a rail onto its
+       pins, and the top judges its own drop above them.
+     - slice IR-drop check, ``runs/slice_signoff_second.rst``
+
