@@ -796,7 +796,10 @@ No plain channel is wider than 12 um.
 The slice and top outlines are fixed from these figures at RTL freeze, and the
 commit that declares it is recorded on the line below.
 
-RTL freeze: not yet declared.
+RTL freeze: declared at commit c36de64. The slice die is 245.16 x 214.92 um
+(52,690 um2) and the top die 572.51 x 442.80 um (253,507 um2), an aspect ratio
+of 1.29 with plain channels of 11.8 um. After the freeze an RTL change needs
+a reason from a report, a review or a failing test.
 
 12.3 Layers and pins
 --------------------
