@@ -679,6 +679,16 @@ least three cycles of its clock. Every slice synchronizes the top's core reset
 again in its own rmc_reset_sync. In the shift modes ``test_mode`` bypasses the
 synchronizers, so the reset pins control the logic directly.
 
+The bypass select is built from two kit cells instantiated in the wrapper, an
+inverter and an OA22 gate, so that its output is
+``(held | test_mode) & (rst_n_in | ~test_mode)``. Written as a behavioural
+select, synthesis mapped it with a consensus term that does not depend on
+``test_mode``. Case analysis with ``test_mode`` at 0 could not cut that term,
+so the raw reset pin stayed a path into the synchronously reset logic in the
+functional modes, and the top's crossing check reported it. With the kit
+cells, ``test_mode`` at 0 forces the second input of the OR-AND to 1 and the
+only path from the pin ends at the synchronizer's clear.
+
 A core reset (``rst_n``) alone does the following.
 
 * Every core register returns to its reset value, including TIMEOUT,

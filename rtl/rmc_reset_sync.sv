@@ -23,7 +23,24 @@ module rmc_reset_sync (
     end
   end
 
-  // Pin drives the reset directly in test so that scan controls it
-  assign rst_n_out = test_mode ? rst_n_in : held;
+  // Test bypass
+  // The pin drives the reset directly in test so that scan controls it. The
+  // select is built from kit cells: synthesis wrote it with a consensus term
+  // that case analysis cannot cut, which left the raw reset a path into the
+  // synchronously reset logic in the functional modes.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  OA22x2_ASAP7_75t_R u_bypass (
+    .A1 (held),
+    .A2 (test_mode),
+    .B1 (rst_n_in),
+    .B2 (test_mode_n),
+    .Y  (rst_n_out)
+  );
 
 endmodule
