@@ -21,7 +21,8 @@ KIT_LIBERTY    = $(foreach vt,RVT LVT SLVT,\
                    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 KIT_RTL_MODELS = -v $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                 -v $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v -nospecify
+                 -v $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                 -v $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v -nospecify
 
 SLICE_RESULTS ?= build/rmc_slice/results/asap7/rmc_slice/base
 TOP_RESULTS   ?= build/calella_rmc/results/asap7/calella_rmc/base

@@ -18,8 +18,12 @@ SIM_MACROS := $(sort $(wildcard sim/*.v))
 SIM_EXTRA  ?=
 SIM_FILES  := $(SIM_RTL) $(SIM_EXTRA) $(SIM_MACROS) $(SIM_BENCH)
 
-# the kit's sequential cells, for the clock gate, read as a library
-SIM_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the kit's cells that the RTL instantiates (clock gate, reset bypass), read
+# as libraries
+SIM_KIT_DIR    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_KIT_CELLS ?= $(SIM_KIT_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 $(SIM_KIT_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                 $(SIM_KIT_DIR)/asap7sc7p5t_OA_RVT_TT_201020.v
 
 # ----------------------------------------------------------------------------
 # File list
