@@ -89,6 +89,23 @@ gds  = "build/rmc_slice/final.gds"
 lib  = { slow = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_slow.lib", typical = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_typical.lib", fast = "build/rmc_slice/results/asap7/rmc_slice/base/rmc_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The reserved bits of an event are ignored, as the specification's event
+# format says, so nothing reads them.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "evt_data[2]", "evt_data[3]", "evt_data[4]", "evt_data[5]", "evt_data[6]",
+  "evt_data[7]", "evt_data[8]", "evt_data[9]", "evt_data[10]", "evt_data[11]",
+  "evt_data[12]", "evt_data[13]", "evt_data[14]", "evt_data[15]",
+  "evt_data[27]", "evt_data[28]", "evt_data[29]", "evt_data[30]",
+  "evt_data[31]", "evt_data[36]", "evt_data[37]", "evt_data[38]",
+  "evt_data[39]",
+]
+reason = "reserved event fields, ignored by the specification"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
