@@ -13,6 +13,10 @@
 # 60 ps clock slew limit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# clock_head: the net at the head of a chain of clock buffers
+source [file join [file dirname [info script]] clock_head.tcl]
+
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set index 0
 foreach entry $::sram_clock_pins {
@@ -45,6 +49,9 @@ foreach entry $::sram_clock_pins {
         set feed [$driver_input getNet]
       }
     }
+  }
+  if { [clock_head $feed] != [clock_head [$block findNet $net_name]] } {
+    error "cts: $inst_name would move from [clock_head [$block findNet $net_name]] to [clock_head $feed]"
   }
   if { $best_distance == inf } {
     lassign [list [expr { round($pin_x) }] [expr { round($pin_y) }]] place_x place_y

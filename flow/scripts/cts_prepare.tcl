@@ -17,8 +17,13 @@ foreach inst [$block getInsts] {
   if { $net == "NULL" } {
     continue
   }
+  # Only the net's loads count: its driver is often a clock gate, which is
+  # sequential too, and its clock pin sits above the gate on the free clock.
   set registers {}
   foreach sink [$net getITerms] {
+    if { ![$sink isInputSignal] } {
+      continue
+    }
     set sink_master [[$sink getInst] getMaster]
     if { [$sink_master isSequential] && [$sink_master getType] != "BLOCK" } {
       lappend registers [[$sink getInst] getName]
