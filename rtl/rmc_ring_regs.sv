@@ -175,6 +175,8 @@ module rmc_ring_regs
 
   state_t      state;
   logic        request_seen;
+  logic        withdrawn;
+  logic        answer;
   logic        write_q;
   logic [10:0] group_q;
   logic [31:0] data_q;
@@ -253,6 +255,25 @@ module rmc_ring_regs
   assign decode_error = !core_ready || (write_q ? !writable : !readable);
 
   // ---------------------------------------------------------------------------
+  // Withdrawn requests
+  // ---------------------------------------------------------------------------
+  // A ring reset lowers the request while the core may still execute it. The
+  // request stays low for at least three ring cycles, so the core sees it
+  // fall. Such a request is executed to its end without an acknowledge, and
+  // the next request waits in IDLE for its own execution, instead of taking
+  // this one's answer.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      withdrawn <= 1'b0;
+    else if (state == IDLE)
+      withdrawn <= 1'b0;
+    else if (state != RESPOND && !request_seen)
+      withdrawn <= 1'b1;
+  end
+
+  assign answer = request_seen && !withdrawn;
+
+  // ---------------------------------------------------------------------------
   // Request sequence
   // ---------------------------------------------------------------------------
   // Decode and execution take a cycle each, so that the address decode does
@@ -284,8 +305,12 @@ module rmc_ring_regs
               timeout <= data_q[10:0];
             if (!response_error && write_q && select[SELECT_MASK])
               group_mask <= data_q[15:0];
-            ring_acknowledge <= 1'b1;
-            state            <= RESPOND;
+            if (answer) begin
+              ring_acknowledge <= 1'b1;
+              state            <= RESPOND;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
         GROUP_ISSUE: begin
@@ -296,9 +321,13 @@ module rmc_ring_regs
         end
         GROUP_ANSWER: begin
           if (read_valid[answer_slice]) begin
-            response_error   <= 1'b0;
-            ring_acknowledge <= 1'b1;
-            state            <= RESPOND;
+            response_error <= 1'b0;
+            if (answer) begin
+              ring_acknowledge <= 1'b1;
+              state            <= RESPOND;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
         RESPOND: begin
@@ -352,5 +381,9 @@ module rmc_ring_regs
   // ---------------------------------------------------------------------------
   answer_only_when_waiting: assert property (@(posedge clk) disable iff (!rst_n)
     |read_valid |-> state == GROUP_ANSWER);
+
+  // A withdrawn request is never acknowledged
+  no_answer_when_withdrawn: assert property (@(posedge clk) disable iff (!rst_n)
+    withdrawn |=> !$rose(ring_acknowledge));
 
 endmodule
