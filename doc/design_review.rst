@@ -283,3 +283,49 @@ findings and the faults that led to them are listed below.
        pins, and the top judges its own drop above them.
      - slice IR-drop check, ``runs/slice_signoff_second.rst``
 
+
+4. Findings after the RTL freeze
+================================
+
+The findings below came from the top's sign-off crossing check, the
+equivalence proof of the routed top, and an analysis of the ring reset that
+a bench case then confirmed. Each one is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Synthesis mapped the reset synchronizer's test bypass with a
+       consensus term that does not depend on ``test_mode``. In the
+       functional modes the raw ``ring_rst_n`` pin then still reached the
+       synchronously reset ring node registers.
+     - serious
+     - The bypass select is built from an inverter and an OA22 kit cell,
+       which case analysis cuts (commit ef92b7b).
+     - sign-off ``crossings`` check of the top
+   * - 2
+     - The flow hung the SRAM of retransmit queue 2 on the free clock above
+       the queue's clock gate, because it took the gate for one of the
+       SRAM's registers. The SRAM then saw every edge while its registers
+       were gated.
+     - serious
+     - Only the loads of an SRAM's clock net count, and the flow stops if an
+       SRAM would end under another clock head (commit 156cc7b,
+       ``runs/10_sram_clock_gate.rst``).
+     - equivalence proof of each level's routed netlist
+   * - 3
+     - A ring reset while a group request waits up to 256 slots behind a
+       busy slice leaves the core executing it. The first request after the
+       reset was then answered with the old request's answer, and was never
+       executed: a TIMEOUT write returned the group entry and was lost.
+     - serious
+     - The core notes that the request fell and ends its execution without
+       an acknowledge; the next request waits for its own execution.
+     - ``+test=ring_reset`` (case ``withdrawn_request``), assertion
+       ``no_answer_when_withdrawn``

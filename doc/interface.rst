@@ -302,10 +302,12 @@ listed below.
        request whose last word arrives after ``evt_ready`` has risen is
        executed.
    * - A ring reset with a response pending
-     - The core still executes the taken request, and its response is
-       dropped. A request for this node that arrives after the ring reset,
-       while the core is still finishing the old one, is answered with
-       error.
+     - The core still executes the taken request and does not acknowledge
+       it, since it sees the request fall during the reset. A request for
+       this node that arrives after the ring reset, while the core is still
+       finishing the old one, waits until that execution ends and is then
+       executed and answered as usual. A group request can wait up to 256
+       slots for its slice, so the wait is at most about 520 core cycles.
    * - A request for this node while one is executing
      - Answered with error.
    * - A frame arriving while the node sends its response

@@ -712,7 +712,10 @@ A ring reset (``ring_rst_n``) alone does the following.
 * The ring node returns to idle and frames inside it are lost.
   ``ring_out_valid`` is low, and ``ring_in_valid`` is ignored during reset.
 * The core keeps running. A request that the node had taken is still executed
-  by the core, and its response is dropped.
+  by the core, and its response is dropped: the core sees the request fall,
+  since a ring reset lasts at least three ring cycles, and ends that
+  execution without an acknowledge. The first request after the reset waits
+  for its own execution and never takes the old request's answer.
 * Core registers keep their values.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -810,6 +813,23 @@ RTL freeze: declared at commit c36de64. The slice die is 245.16 x 214.92 um
 (52,690 um2) and the top die 572.51 x 442.80 um (253,507 um2), an aspect ratio
 of 1.29 with plain channels of 11.8 um. After the freeze an RTL change needs
 a reason from a report, a review or a failing test.
+
+Changes after the freeze are listed below with their reasons.
+
+=========  ================================  ===================================
+Commit     Change                            Reason
+=========  ================================  ===================================
+ef92b7b    reset bypass select built from    the top's sign-off crossing check
+           kit cells in rmc_reset_sync       reported the raw ``ring_rst_n`` pin
+                                             reaching synchronously reset
+                                             registers in the functional modes
+                                             (section 10)
+48bb4bf    withdrawn ring requests are       a ring reset while a group request
+           ended without an acknowledge      waited for its slice made the next
+           in rmc_ring_regs                  request take the old answer
+                                             (``+test=ring_reset``, case
+                                             ``withdrawn_request``)
+=========  ================================  ===================================
 
 12.3 Layers and pins
 --------------------
