@@ -132,6 +132,33 @@ check-power: $(CHECK_DIR)/power/idle.vcd $(CHECK_DIR)/power/workload.vcd
 	  $(TIMER) scripts/power_ratio.tcl
 
 # ----------------------------------------------------------------------------
+# Static IR drop of the top, each slice's load spread over its width
+# ----------------------------------------------------------------------------
+
+# The sign-off command's IR check takes a slice's whole current at the middle
+# of its supply stripes. This check cuts the stripes into pieces of one M7
+# pitch, and takes the loads from the sign-off power report of the top.
+TOP_POWER_REPORT ?= build/signoff/calella_rmc/power/instances.tsv
+IR_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_2048x39.lef
+MAX_IR_PCT = 1.5
+IR_CHECK = env CHECK_LEFS="$(IR_LEFS)" TOP_DEF=$(TOP_DEF) SLICE_CUT_LEF=$(CHECK_DIR)/ir/rmc_slice_cut.lef \
+             IR_POWER=$(CHECK_DIR)/ir/power.tsv IR_VOLTS=0.7 MAX_IR_PCT=$(MAX_IR_PCT)
+
+.PHONY: check-ir-top check-ir-inputs
+check-ir-inputs:
+	@mkdir -p $(CHECK_DIR)/ir
+	python3 scripts/top_ir_inputs.py --slice-lef $(SLICE_LEF) --config signoff/calella_rmc.toml \
+	  --power $(TOP_POWER_REPORT) --out-lef $(CHECK_DIR)/ir/rmc_slice_cut.lef \
+	  --out-sources $(CHECK_DIR)/ir/sources.txt --out-power $(CHECK_DIR)/ir/power.tsv
+
+check-ir-top: check-ir-inputs
+	$(IR_CHECK) IR_SOURCES=$(CHECK_DIR)/ir/sources.txt IR_WORK=$(CHECK_DIR)/ir \
+	  $(LAYOUT_READER) scripts/top_ir.tcl > $(CHECK_DIR)/ir/top_ir.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL|top_ir)' $(CHECK_DIR)/ir/top_ir.log; exit $$status
+
+# ----------------------------------------------------------------------------
 # Four-state reset check on the RTL
 # ----------------------------------------------------------------------------
 
@@ -166,7 +193,8 @@ check-scan-top:
 	  --timeout $(CHECK_TIMEOUT) --work $(CHECK_DIR)/scan/calella_rmc
 
 .PHONY: checks
-checks: check-utilization check-vt check-clock-tree check-flat-timing check-power check-reset check-scan
+checks: check-utilization check-vt check-clock-tree check-flat-timing check-power check-reset check-scan \
+        check-ir-top
 
 # ----------------------------------------------------------------------------
 # Failure cases
@@ -187,7 +215,7 @@ define expect_failure
 endef
 
 .PHONY: check-cases
-check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd
+check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd check-ir-inputs
 	$(call expect_failure,utilization,env CHECK_LEVEL=rmc_slice LEVEL_DEF=$(CASE_DIR)/layout/dense_slvt.def \
 	  MIN_UTILIZATION_PCT=$(word 1,$(SLICE_UTILIZATION)) MAX_UTILIZATION_PCT=$(word 2,$(SLICE_UTILIZATION)) \
 	  $(LAYOUT_READER) scripts/utilization.tcl)
@@ -205,6 +233,8 @@ check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd
 	$(call expect_failure,scan_shift,python3 scripts/scan_shift.py --top shift_top \
 	  --netlist $(CASE_DIR)/scan_shift/broken_enable.v --liberty $(KIT_LIBERTY) \
 	  --clock clk --hold scan_en=1 --work $(CASE_OUT)/scan_shift)
+	$(call expect_failure,top_ir,$(IR_CHECK) IR_SOURCES=$(CASE_DIR)/top_ir/one_bump.txt \
+	  IR_WORK=$(CASE_OUT)/top_ir $(LAYOUT_READER) scripts/top_ir.tcl)
 	$(call expect_failure,missing_input,env $(CASE_FLAT) CHECK_CORNER=SS SLICE_SPEF=$(CASE_OUT)/absent.spef \
 	  $(TIMER) scripts/flat_timing.tcl)
 
