@@ -390,12 +390,23 @@ module rmc_slice
               | middle_valid | base_valid | result_valid | clear_write;
 
   // An issue one or three cycles after another would put its SRAM read on
-  // the edge of a write or break the bypass timing.
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  // the edge of a write or break the bypass timing. The check waits for the
+  // slice's reset to have acted once, since registers hold any value at
+  // power-up, before the first reset.
+`ifndef SYNTHESIS
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_acted <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && reset_acted) begin
       assert (!(sl_evt_valid && (issue_valid || data_valid)))
         else $error("rmc_slice: issues closer than one slot or out of phase");
     end
   end
+`endif
 
 endmodule
