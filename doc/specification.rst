@@ -656,6 +656,15 @@ The design has three kinds of timing exception, each for the reason given.
   synchronizer's clear. The slice reset
   pins are bounded to three periods, because every slice synchronizes the
   reset again and ``evt_ready`` waits for every slice's ``sl_evt_ready``.
+  They have no hold check, for this reason. In the functional modes a slice
+  reset pin reaches only the asynchronous clears of the slice's two
+  synchronizer flops, which the slice's sign-off crossing check confirms.
+  Assertion is asynchronous, so a hold miss cannot delay it. At release the
+  second flop samples the first flop's 0, so only the first flop can resolve
+  late, and a miss moves that slice's release by at most one cycle. The
+  slice's 256-cycle clear then ends one cycle earlier or later, still far
+  inside the top's 2,048-cycle timer clear, and ``evt_ready`` waits for both.
+  The core reset run checks that ``evt_ready`` rises only after every clear.
 * ``scan_en`` and ``test_mode`` are set by case analysis in each mode, because
   they are static in operation.
 * In the functional modes, setup from ``scan_in`` through the slice scan pins
