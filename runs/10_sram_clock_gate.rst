@@ -50,7 +50,11 @@ Run       Level   Commit      Setup (ps, flow)    Overflow     Equivalence
 s06       slice   ceec3c1     +10.0               32           equal
 t14       top     ceec3c1     +34.0               149          not equal
 t15       top     156cc7b     +23.9               156          equal
+t16       top     48bb4bf     +18.1               81           equal
 ========  ======  ==========  ==================  ===========  ==============
+
+Run t16 is the top built again after the ring register change of commit
+48bb4bf, which the bench case ``withdrawn_request`` asked for.
 
 The slice was built again from commit 156cc7b in a separate folder. Its final
 DEF and netlist were identical to those of run s06, so the fix leaves the

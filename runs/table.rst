@@ -34,8 +34,15 @@ s05    slice   08          final       +14.9        0          +12.4       11   
 t11    top     08          final       +5.0         0          +12.5       93     0        220414
 t12    top     09          final       +5.0         0          +12.5       93     0        220414
 t13    top     09          final       +47.7        0          +12.3       91     0        220414
+s06    slice   10          final       +10.0        0          +13.0       32     0        30801
+t14    top     10          final       +34.0        0          n/r         149    0        n/r
+t15    top     10          final       +23.9        0          n/r         156    0        n/r
+t16    top     10          final       +18.1        0          +9.4        81     0        220564
 =====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
 
 Run t00 is the placement that the records start from, and s01 the slice as it
-was first routed. Runs t13 and s05 are the layouts that stand. n/a marks a
+was first routed. Runs s06 (commit ceec3c1) and t16 (commit 48bb4bf) are the
+layouts that stand; they were built from a clean folder with the reset bypass
+of commit ef92b7b, and t16 also has the SRAM clock fix of run 10 and the
+ring register change of commit 48bb4bf. n/a marks a
 figure that the stage does not have, and n/r one that was not recorded.
