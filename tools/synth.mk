@@ -23,6 +23,9 @@ $(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl $(2) $(3)
 	  $(SYNTH_TOOL) tools/synth.tcl $(1) $$(@D) $(2) $(3) > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 40 $$(@D)/synth.log; exit 1; }
 	cp $(2) $$(@D)/synth.sdc
+
+# The layout rules name the netlist by its absolute path
+$(CURDIR)/$(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/synth.v ;
 endef
 
 $(eval $(call synth_level,rmc_slice,constraints/rmc_slice.sdc,$(SLICE_RTL)))
