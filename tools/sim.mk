@@ -51,7 +51,7 @@ sim-build: $(SIM_VERILATOR)
 
 sim-run: $(SIM_VERILATOR)
 	$(SIM_VERILATOR) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) | tee $(SIM_DIR)/$(TEST).log
-	@tail -n 1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
+	@grep -v '^- ' $(SIM_DIR)/$(TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
 
 # every run, timed, then a summary; fails if any run fails
 sim-all: $(SIM_VERILATOR)
