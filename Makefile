@@ -5,6 +5,10 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# The flow's home, which the synthesis script and the checks read from the
+# environment; CI starts without it
+export FLOW_HOME ?= /opt/orfs/flow
+
 LEVELS      := rmc_slice calella_rmc
 SIGNOFF     ?= signoff
 SIGNOFF_J   ?= 4
