@@ -41,19 +41,28 @@ DRC, LVS                     no marker, no difference              0
 Surviving mutants
 =================
 
-The run names six survivors. Each is given with the reason it survives.
+The run names six survivors. The bench gained cases for four of them after
+the run, and a run of the mutants alone on commit 7bb52fd
+(``--only mutants``) caught 29 of 30, with 18 of 20 in control.
 
 * ``rmc_slice_issue.sv:137``, bit 2 of the constant in ``issue_kind ==
   KIND_CONFIG`` inverted, in the logic of ``read_slots``, and
   ``rmc_slice_issue.sv:107``, bit 2 of ``config_window`` stuck at 0 in the
-  logic of ``config_last``, and ``rmc_slice_slot_range.sv:18``, bit 51 of
-  ``from_first`` stuck at 0. These change which bitmap slots a configuration
-  write reads or clears. Why no bench run catches them has not been worked
-  out, so they stay open as missing tests.
+  logic of ``config_last``. These change the window slots that a
+  configuration passes to a transmit of its group in the very next slot, the
+  only place where a configuration's own slots are used, since the slots are
+  decoded afresh at every read. Four rounds of ``configure_beside_events``
+  (``+test=ring``, commit 7bb52fd) now send the group's transmits in every
+  slot, and catch both.
+* ``rmc_slice_slot_range.sv:18``, bit 51 of ``from_first`` stuck at 0. It
+  still survives: the rounds above do not leave an outstanding PSN in slot
+  51 while that slot is in a bypassed window range. It is open as a missing
+  test.
 * ``rmc_reset_sync.sv:38``, ``rst_n_in`` inverted at the bypass cell. The
   bypass acts only with ``test_mode`` high, which no bench run set. The
-  bench case ``test_mode_reset`` (``+test=core_reset``) now resets the
-  design in test mode and waits for the clear that follows.
+  bench case ``test_mode_reset`` (``+test=core_reset``, commit 36e36ef)
+  resets the design in test mode and waits for the clear that follows, and
+  catches it.
 * ``rmc_reset_sync.sv:16``, ``held`` never reset (control). The reset then
   reaches the logic one edge later, which the specification's bound (low
   from the third edge) still allows, so no test of the specification can
