@@ -183,8 +183,10 @@ further cases. Its findings are listed below.
        checked against a fraction of the current that crosses it.
      - serious
      - The top's sign-off configuration gives each slice 45 mW of SRAM
-       plus the slice's measured full-load cell power.
-     - static IR-drop check of the top in sign-off
+       plus the slice's measured full-load cell power, 84.4 mW in all.
+     - static IR-drop check of the top in sign-off, which lumps each
+       slice's current and is open on a ``tool:`` row, and the project's
+       ``make check-ir-top``, which spreads it (1.229 %)
    * - 5
      - A group could be nominated twice. With a timeout of one lap and an
        expiry waiting more than a lap for a queue entry, the walker meets
