@@ -93,21 +93,46 @@ flow-gate-case:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
+# Each level's GDS, LEF, netlist and SPEF, its SDC in every sign-off mode and
+# its timing views at every sign-off corner, in build/views/LEVEL
 VIEW_DIR := build/views
 
 .PHONY: views $(addprefix views-,$(LEVELS))
-views: $(addprefix views-,$(LEVELS))
+views: views-calella_rmc
 
-$(addprefix views-,$(LEVELS)): views-%: %-final
-	$(MAKE) -f tools/pnr.mk $*-views
-	mkdir -p $(VIEW_DIR)/$*
-	cp build/$*/final.gds $(VIEW_DIR)/$*/$*.gds
-	cp $($*_RESULTS)/6_final.v $(VIEW_DIR)/$*/$*.v
-	cp $($*_RESULTS)/6_final.spef $(VIEW_DIR)/$*/$*.spef
-	cp $($*_RESULTS)/6_final.sdc $(VIEW_DIR)/$*/$*.sdc
-	cp $($*_RESULTS)/$*.lef $(VIEW_DIR)/$*/$*.lef
-	cp $($*_RESULTS)/$*_slow.lib $(VIEW_DIR)/$*/$*_slow.lib
-	cp $($*_RESULTS)/$*_fast.lib $(VIEW_DIR)/$*/$*_fast.lib
+views-rmc_slice: rmc_slice-final
+	$(MAKE) -f tools/pnr.mk rmc_slice-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR)
+
+# The top's timing views read the slice's, so both levels are written
+views-calella_rmc: rmc_slice-final calella_rmc-final
+	$(MAKE) -f tools/pnr.mk calella_rmc-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Supply feed points of both levels, from the top's grid
+# ----------------------------------------------------------------------------
+# The sign-off configurations read the committed files. 'make sources' writes
+# them again after an outline or grid change, and sign-off stops while they
+# differ from what the routed top gives.
+SOURCE_DIR   := build/sources
+SOURCE_FILES := rmc_slice_sources.toml calella_rmc_sources.toml
+
+$(SOURCE_DIR)/rmc_slice_sources.toml: calella_rmc-final
+	@mkdir -p $(@D)
+	python3 scripts/slice_feed_points.py --def build/calella_rmc/final.def \
+	  --lef $(rmc_slice_RESULTS)/rmc_slice.lef --output $@
+
+$(SOURCE_DIR)/calella_rmc_sources.toml: calella_rmc-final
+	@mkdir -p $(@D)
+	python3 scripts/bump_sources.py --def build/calella_rmc/final.def --output $@
+
+.PHONY: sources sources-current
+sources: $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
+	cp $^ signoff/
+
+sources-current: $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
+	for file in $(SOURCE_FILES); do \
+	  cmp -s $(SOURCE_DIR)/$$file signoff/$$file || { echo "signoff/$$file differs from the routed top: make sources"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Sign-off: every level from a clean build, then the project's own checks
@@ -115,10 +140,10 @@ $(addprefix views-,$(LEVELS)): views-%: %-final
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff: signoff-rmc_slice signoff-calella_rmc checks
 
-signoff-rmc_slice: rmc_slice-final
+signoff-rmc_slice: rmc_slice-final sources-current
 	$(SIGNOFF) run signoff/rmc_slice.toml -j $(SIGNOFF_J)
 
-signoff-calella_rmc: calella_rmc-final signoff-rmc_slice
+signoff-calella_rmc: calella_rmc-final sources-current signoff-rmc_slice
 	$(SIGNOFF) run signoff/calella_rmc.toml -j $(SIGNOFF_J)
 
 # ----------------------------------------------------------------------------
