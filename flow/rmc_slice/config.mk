@@ -32,10 +32,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 245 x 215 um: nine 16.72 um macros and five 18.5 um columns across, two
-# 84 um macro rows and a 45.8 um centre band up.
-export DIE_AREA             = 0 0 245.16 214.92
-export CORE_AREA            = 1.08 0.54 244.08 214.38
+# 234.5 x 214.9 um: the routed cells and the 18 macros at 62% of the core.
+# Nine 16.72 um macros and five 16.4 um columns across, two 84 um macro rows
+# and a 45.8 um centre band up.
+export DIE_AREA             = 0 0 234.468 214.92
+export CORE_AREA            = 1.08 0.54 233.388 214.38
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/slice_macros.tcl
 export MACRO_PLACE_HALO     = 1 1
@@ -85,3 +86,5 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MAX_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_adjust.tcl
+export LONG_NET_LAYERS       = M4-M6
+export LONG_NET_SPAN         = 40
