@@ -196,6 +196,86 @@ slice-views:
 	test -f $(rmc_slice_RESULTS)/6_final.odb || $(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk rmc_slice-finish
 	$(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk rmc_slice-views
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each level's views come from its final database, one corner or mode a
+# session. HANDOFF_FROM_<level> may name another folder that holds copies
+# of the final files.
+HANDOFF_DIR  ?= $(PROJECT_ROOT)/build/views
+HANDOFF_WORK ?= $(PROJECT_ROOT)/build/handoff
+
+HANDOFF_CORNERS = ss_aged ss_fresh ff_aged ff_fresh tt_aged
+HANDOFF_MODES   = func func_fresh shift shift_fresh
+
+ss_aged_LIBS   = $(SS_LIBS)
+ss_aged_MODE   = func
+ss_fresh_LIBS  = $(SS_LIBS)
+ss_fresh_MODE  = func_fresh
+ff_aged_LIBS   = $(FF_LIBS)
+ff_aged_MODE   = func
+ff_fresh_LIBS  = $(FF_LIBS)
+ff_fresh_MODE  = func_fresh
+tt_aged_LIBS   = $(TT_LIBS)
+tt_aged_MODE   = func
+
+# Each mode's SDC is written at SS, aged or fresh as the mode is
+func_CORNER        = ss_aged
+func_fresh_CORNER  = ss_fresh
+shift_CORNER       = ss_aged
+shift_fresh_CORNER = ss_fresh
+
+# Macro views of a level at one corner
+rmc_slice_handoff_libs   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+calella_rmc_handoff_libs = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                           $(HANDOFF_DIR)/rmc_slice/rmc_slice_$(1).lib
+
+# One session: level, corner, mode, and 1 for a timing view or 0 for the SDC
+define handoff_session
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+	env VIEW_LEVEL=$(1) VIEW_MODE=$(3) $(if $(filter 1,$(4)),VIEW_CORNER=$(2)) \
+	  VIEW_LIBS="$($(2)_LIBS) $(call $(1)_handoff_libs,$(2))" \
+	  VIEW_ODB=$(HANDOFF_FROM_$(1))/6_final.odb VIEW_SPEF=$(HANDOFF_FROM_$(1))/6_final.spef \
+	  VIEW_SDC=$($(1)_SDC) VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_WORK=$(HANDOFF_WORK)/$(1) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
+	  $(PNR_EXE) -threads 4 -exit -no_init $(PROJECT_ROOT)/flow/scripts/handoff_views.tcl \
+	  > $(HANDOFF_WORK)/$(1)/$(if $(filter 1,$(4)),$(2),$(3)).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(if $(filter 1,$(4)),$(2),$(3)).log; exit 1; }
+endef
+
+define handoff_level
+HANDOFF_FROM_$(1) ?= $$($(1)_RESULTS)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(1)-handoff-$(corner)) \
+$(foreach mode,$(HANDOFF_MODES),$(1)-handoff-$(mode)): $(2)
+
+$(foreach corner,$(HANDOFF_CORNERS),
+.PHONY: $(1)-handoff-$(corner)
+$(1)-handoff-$(corner):
+	$$(call handoff_session,$(1),$(corner),$($(corner)_MODE),1)
+)
+
+$(foreach mode,$(HANDOFF_MODES),
+.PHONY: $(1)-handoff-$(mode)
+$(1)-handoff-$(mode):
+	$$(call handoff_session,$(1),$($(mode)_CORNER),$(mode),0)
+)
+
+.PHONY: $(1)-handoff
+$(1)-handoff: $(foreach view,$(HANDOFF_CORNERS) $(HANDOFF_MODES),$(1)-handoff-$(view))
+	env VIEW_LEVEL=$(1) VIEW_ODB=$$(HANDOFF_FROM_$(1))/6_final.odb VIEW_DIR=$(HANDOFF_DIR)/$(1) \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/handoff_abstract.tcl \
+	  > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
+	cp $$(HANDOFF_FROM_$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $$(HANDOFF_FROM_$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $$(HANDOFF_FROM_$(1))/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+endef
+
+# The top's sessions read the slice's own timing views
+$(eval $(call handoff_level,rmc_slice,))
+$(eval $(call handoff_level,calella_rmc,rmc_slice-handoff))
+
 else
 
 # ------------------------------------------------------------------------------
