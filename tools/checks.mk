@@ -47,10 +47,9 @@ FLAT_INPUTS = TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
 # Limits
 # ----------------------------------------------------------------------------
 
-# The slice outline is sized for 62% utilization, and the band allows for
-# the tree and repair cells that come after the floorplan.
-SLICE_UTILIZATION = 57 67
-TOP_UTILIZATION   = 1 100
+# The slice outline is sized for 62% utilization of the routed slice. The
+# top has no utilization target: its aspect and channels hold it.
+SLICE_UTILIZATION = 61 63
 MAX_SLVT_PCT      = 35
 MAX_LATENCY_PS    = 650
 MAX_SKEW_PS       = 120
@@ -74,9 +73,6 @@ POWER_LIMITS = MAX_IDLE_RATIO_PCT=$(MAX_IDLE_PCT) MIN_ANNOTATED_PCT=$(MIN_ANNOTA
 check-utilization:
 	env CHECK_LEVEL=rmc_slice LEVEL_DEF=$(SLICE_DEF) \
 	  MIN_UTILIZATION_PCT=$(word 1,$(SLICE_UTILIZATION)) MAX_UTILIZATION_PCT=$(word 2,$(SLICE_UTILIZATION)) \
-	  $(LAYOUT_READER) scripts/utilization.tcl
-	env CHECK_LEVEL=calella_rmc LEVEL_DEF=$(TOP_DEF) BLOCK_LEFS=$(SLICE_LEF) \
-	  MIN_UTILIZATION_PCT=$(word 1,$(TOP_UTILIZATION)) MAX_UTILIZATION_PCT=$(word 2,$(TOP_UTILIZATION)) \
 	  $(LAYOUT_READER) scripts/utilization.tcl
 
 check-vt:
