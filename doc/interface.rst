@@ -264,11 +264,30 @@ listed below.
      - The expiry is decided against the new state. It disarms the timer
        when nothing is outstanding, and it can request the new base when
        its guard happens to equal it.
+   * - A configuration write with requests or credits of its group in
+       flight
+     - The write changes only the group's sequence entry, bitmap and
+       timer. Requests already made stay in their queue and are sent, and
+       the credits of
+       events issued before the write leave with the state those events
+       saw.
    * - A GROUP_MASK write and the next GROUP_CONFIG write
      - The ring takes one request at a time, so the configuration uses the
        mask of the last GROUP_MASK write answered before it.
+   * - A GROUP_STATE or GROUP_COUNTERS read racing events of its group
+     - The read is a pseudo-event. It answers with the entry as every issue
+       before it left it, and no later issue changes the answer. Which
+       events precede it is free.
    * - A counter read racing events
      - The value is the count at some cycle while the read executes.
+   * - A TIMEOUT write racing timer writes
+     - A timer write takes the TIMEOUT value in force in the cycle after
+       its slice reported it, or a cycle later when another slice's write
+       goes first, and the lap count of the following cycle, in which it is
+       written. Entries written before keep their deadlines.
+   * - Timer writes from several slices in one cycle
+     - They belong to different groups and are written one per cycle,
+       lowest slice first.
    * - A timer write and a walker read of one entry
      - The write goes first. A read taken before the write can lead to a
        nomination only when the group is not in the outstanding-expiry
@@ -279,6 +298,18 @@ listed below.
        and disarms. When the expiry is issued first, it requests the base
        and backs off, and the ACK then disarms. No unsent PSN is requested
        and the timer ends disarmed.
+   * - An event that moves the base racing a nomination of its group
+     - When the event is issued first, it arms the timer with the new base
+       as guard, and the expiry finds its guard stale and writes nothing.
+       When the expiry is issued first, it requests the old base and backs
+       off, and the event then arms the timer again. Either way the expiry
+       yields one credit, since its group is active.
+   * - A NACK and an expiry of one group, or two NACKs
+     - Each is decided in issue order against the state that the earlier
+       one left, and each can make a request. Requests are not merged, so
+       the packet builder can receive the same PSN twice, for example the
+       base from a NACK that does not move the base and again from the
+       expiry that guards it.
    * - A due timer entry whose group has an expiry pending
      - It is not nominated. The group leaves the table only after its
        expiry's timer write has been applied, so one loss never yields
