@@ -1,0 +1,406 @@
+==============================
+Calella-RMC Integration Notes
+==============================
+
+1. Design
+=========
+
+Calella-RMC is the reliable-multicast tracker of one 400 Gb/s port. The NIC
+places one copy of the top ``calella_rmc`` for each port. The top holds four
+copies of the hardened slice ``rmc_slice`` and five SRAMs of its own, and it
+is handed over as one hard block on ASAP7 with its supply straps on M8 and
+M9. Its function, ports and registers are given in the specification and in
+the interface description, and this note covers what the chip needs to
+place, clock, power, test and time it.
+
+The block is not signed off. The slice passed the sign-off command's full
+run, and the top passed every check of it but its IR drop, which is open as
+a fault of the command (section 9). All figures
+below come from layouts s06 (slice) and t16 (top) unless a section names
+another run. Figures that rest on the typical-only SRAM models are estimates.
+
+2. Outline, Pins and Layers
+===========================
+
+2.1 Outline
+-----------
+
+The outlines of both levels are listed below.
+
+===========  =====================  ==========  ===================================
+Level        Die (um)               Area (um2)  Contents
+===========  =====================  ==========  ===================================
+top          572.51 x 442.80        253,507     four slices in two columns, an
+                                                80 um spine with five SRAMs, two
+                                                12 um channels
+slice        245.16 x 214.92        52,690      18 SRAMs in two rows, eight lanes,
+                                                46 um centre band
+===========  =====================  ==========  ===================================
+
+The origin is the lower left corner of the die, and the block is delivered
+in orientation R0. Its abstract has the class BLOCK.
+
+2.2 Pins
+--------
+
+Every signal pin of the top lies on the die edge. The pins are listed below
+by edge, with their extent along the edge.
+
+======  ==================================  =====  ============  ====================
+Edge    Ports                               Pins   Layers        Extent along edge
+======  ==================================  =====  ============  ====================
+west    ``clk``, ``rst_n``, ``evt_*``,      168    M4 (94),      y = 215.5 to 227.3
+        ``ring_*``                                 M6 (74)
+east    ``crd_*``, ``rtx_*``                131    M4 (80),      y = 215.5 to 226.2
+                                                   M6 (51)
+south   ``test_mode``, ``scan_en``,         82     M5 (46),      x = 246.3 to 326.2
+        ``scan_in``, ``scan_out``                  M7 (36)
+======  ==================================  =====  ============  ====================
+
+The west and east pins sit at the mouths of the two 12 um channels, so the
+chip's wires to them arrive on M4 and M6 at those places only. The supply
+pins are the M9 straps, 28 for VDD and 28 for VSS.
+
+Inside the top, each slice has its 333 pins on the edge that faces the
+spine, from y = 43.0 to 171.9 um in the slice's own frame. ``clk`` is on M6
+and every other signal pin on M4. The slices of the east column are
+mirrored about the vertical axis.
+
+2.3 Keep-outs and layers above the block
+----------------------------------------
+
+The abstract of the top blocks every layer from M1 to M9 over the whole die,
+because the top routes signals up to M7 and carries its grid on M8 and M9.
+The chip can route no wire over the block and must reach its pins from
+outside the outline. The block's rows end 1.08 um inside its left and right
+edges and 0.54 um inside its bottom and top edges.
+
+The abstract of the slice blocks M1 to M6 and leaves M7 to M9 free. The top
+uses M7 over the slices for its signals and for the straps that join its
+grid to each slice's M6 supply pins, and M8 and M9 for its own grid. Each
+slice keeps a 1 um halo inside the top.
+
+3. Clock
+========
+
+``clk`` enters on the west edge, on M4 at y = 226.57 um. ``ring_clk`` enters
+on M6 at y = 215.70 um and is asynchronous to ``clk``. The core tree of the
+top runs on M6 and M7 to the four slice clock pins, and each slice's trunk
+runs on M5 and M6 from its pin to its first branch.
+
+The chip must balance the block's registers against its neighbors on the
+same root. The budget and the measured figures from the top clock pin are
+given below. The measured ones come from the project's flat clock check
+(run 11, ``runs/11_own_checks.rst``) over every register of the top and the
+four slices, in the functional mode at SS aged with the extracted parasitics
+of both levels.
+
+======================================  ==================  ==============
+Figure                                  Budget              Measured
+======================================  ==================  ==============
+insertion delay, every register         530 to 650 ps       454.3 to
+                                                            497.7 ps
+skew over every register                120 ps              43.4 ps
+clock pin to each slice clock pin       230 to 250 ps
+slice clock pin to slice registers      300 to 400 ps
+trunk on its layers, top / slice        M6-M7 / M5-M6       96.2 % / 98.6 %
+======================================  ==================  ==============
+
+Every register lies below the budget's window. A chip root that is
+balanced to 650 ps therefore sees the block's registers 152 to 196 ps
+early, more than the 120 ps of skew, so the chip must balance to the
+measured insertion or delay the block's clock pin. The timing views carry
+the insertion at each corner (section 8.3). ``ring_clk`` has no insertion
+target.
+
+4. Resets
+=========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer. All other logic resets
+synchronously, so each clock must run while its reset is low, and each
+reset must stay low for at least three cycles of its clock. No port accepts
+a transfer while the logic behind it is in reset. The two resets are
+described below, each asserted alone.
+
+A core reset (``rst_n``) returns every core register to its reset value,
+TIMEOUT, GROUP_MASK and the counters included, and empties every queue. No
+credit or retransmit request leaves during the reset, and requests waiting
+in the queues are lost. After the release, the clear sequence writes every
+sequence entry inactive in 256 cycles and every timer entry disarmed in
+2,048 cycles. ``evt_ready`` stays low until both have ended, at most 2,100
+cycles after ``rst_n`` rises, and the four-state reset check of run 11
+measured 2,100. The ring node keeps forwarding, and a ring request that
+reaches the core during the reset or the clear is answered with error.
+
+A ring reset (``ring_rst_n``) returns the ring node to idle. Frames inside
+the node are lost, ``ring_out_valid`` is low and ``ring_in_valid`` is
+ignored. The core keeps running and keeps its registers. A request that the
+node had already taken is still executed but not answered. The node takes
+a frame whose first word arrives in the cycle after the second rising edge
+of ``ring_clk`` after ``ring_rst_n`` rises.
+
+In the shift modes ``test_mode`` bypasses both synchronizers, so that the
+reset pins drive the registers directly.
+
+5. Scan
+=======
+
+The block is fully scanned with mux-D flops, and every chain stays inside
+one clock domain. The chains of run 11 are listed below.
+
+======================  ======  ========  ===============  ==============
+Ports                   Chains  Clock     Flops per chain  Polarity
+======================  ======  ========  ===============  ==============
+``scan_in[8i+6:8i]``    7 x 4   clk       506              non-inverting
+``scan_in[8i+7]``       1 x 4   clk       500              non-inverting
+``scan_in[37:32]``      6       clk       510              non-inverting
+``scan_in[38]``         1       clk       508              non-inverting
+``scan_in[39]``         1       ring_clk  427              inverting
+======================  ======  ========  ===============  ==============
+
+Bits ``8i+7:8i`` (i = 0 to 3) pass straight through the top to slice i. The
+40 chains hold 20,163 flops. The SRAMs and the flops of the reset
+synchronizers are outside the chains.
+
+Both clocks shift at 100 MHz, so the longest chain loads in 510 cycles
+(5.1 us). ``test_mode`` and ``scan_en`` are both 1 in the shift modes and both
+0 in operation, and both are static. Either one holds every clock gate open.
+The scan shift simulation of run 11 passed every chain of both levels.
+
+6. Power
+========
+
+6.1 Grid
+--------
+
+The block has one supply pair, VDD and VSS. The straps of both levels are
+listed below.
+
+=====  ========  ==========  ===========  =====================================
+Level  Layer     Width (um)  Pitch (um)   Use
+=====  ========  ==========  ===========  =====================================
+both   M1, M2    0.018       0.54         rails along the rows
+both   M5        0.12        5.4          straps
+both   M6        0.288       5.4          straps, the slice's supply pins
+top    M7        0.544       10.8         straps over the slices, landing on
+                                          their M6 pins
+top    M8, M9    1.6         21.6         straps, M9 the supply pins
+=====  ========  ==========  ===========  =====================================
+
+Over each SRAM a finer M5 grid at a 2.7 um pitch joins the macro's M4
+supply pins to the M6 straps.
+
+6.2 Bumps and IR drop
+---------------------
+
+The top's analysis assumes a staggered bump array in which each rail's bumps
+stand 43.2 um apart in both directions, every bump over an M9 strap of its
+own net. A bump's 16 um pad is taken as three feed points, 6 um apart along
+the strap under it.
+
+The specification allows a static drop of 3 % per rail, shared as 1.5 %
+inside the slice and 1.5 % in the top grid, since a slice cell sees both.
+The figures used are listed below.
+
+=======================  ===============  ==========  ==================================
+Part                     Budget           Measured    Run
+=======================  ===============  ==========  ==================================
+slice grid               1.5 %            0.404 %     slice sign-off, third and fourth
+                                                      runs (VSS, 0.299 % on VDD)
+top grid, own check      1.5 %            1.229 %     run 11 (VSS, 1.178 % on VDD)
+top grid, sign-off       1.5 %            4.38 %      top sign-off, third run (open,
+                                                      section 9)
+block, bump to cell      3 %              1.633 %     sum of the first two rows
+=======================  ===============  ==========  ==================================
+
+On the project's own figures the block uses 1.633 % of the 3 % on its worse
+rail, and 1.367 % is left for any drop above the bumps. With the sign-off
+command's figure for the top nothing would be left. That figure places each
+slice's whole current at the middle of the slice's supply stripes and is
+open as a fault of the command.
+
+6.3 Power figures
+-----------------
+
+The SRAM power used in every IR analysis is the specification's estimate,
+listed below with the count of each macro.
+
+==================  =======  ==========  ==========
+Macro               Count    Each        Total
+==================  =======  ==========  ==========
+fakeram_256x128     72       2.5 mW      180 mW
+fakeram_256x64      4        1.5 mW      6 mW
+fakeram7_2048x39    1        2 mW        2 mW
+==================  =======  ==========  ==========
+
+The top's analysis gives each slice 84.4 mW, the slice's own figure for its
+18 SRAMs and its cells at TT under the bench's sustained workload. The whole
+block draws 371.8 mW at TT under the same workload (top sign-off, third
+run). These figures rest on the SRAM estimates and are estimates too.
+
+7. Port Timing
+==============
+
+Port delays count from the clock at the registers of the neighboring blocks,
+which share the clock root and its 650 ps insertion delay. Every minimum
+delay is 0 and every output is driven straight from a register. Inputs are
+driven by BUFx2_ASAP7_75t_R, ``crd_*`` and ``rtx_*`` drive 8 fF and the other
+outputs 4 fF. The budgets in the functional modes are listed below with the
+time left inside the block.
+
+=======================================  ==========  ===========  =========
+Ports                                    Delay       Left inside  Clock
+=======================================  ==========  ===========  =========
+``evt_valid``, ``evt_data`` (in)         340 ps      489 ps       clk
+``evt_ready`` (out)                      340 ps      489 ps       clk
+``crd_valid``, ``crd_data`` (out)        385 ps      444 ps       clk
+``rtx_valid``, ``rtx_data`` (out)        470 ps      359 ps       clk
+``rtx_ready`` (in)                       470 ps      359 ps       clk
+``ring_*`` (in and out)                  4 ns        5.975 ns     ring_clk
+``scan_in``, ``scan_out`` (shift modes)  4 ns        5.975 ns     both
+=======================================  ==========  ===========  =========
+
+In the functional modes the scan ports carry no data and are timed like the
+events. ``rst_n`` and ``ring_rst_n`` are bounded to two core periods and one
+ring period from the pin and have no hold check. ``test_mode`` and
+``scan_en`` are static. The top's sign-off timing met every mode and corner,
+with +27.9 ps of setup slack at SS aged and +10.1 ps of hold slack at FF
+(top sign-off, third run). Flat timing over both levels left +8.7 ps of
+setup and +9.4 ps of hold (run 11).
+
+8. Hand-off Views
+=================
+
+8.1 Building
+------------
+
+``make views`` writes the views of both levels from their final databases
+into ``build/views/rmc_slice`` and ``build/views/calella_rmc``. Each mode and
+each corner is written in a session of its own, and the top's sessions read
+the slice's views of the same corner. Both levels take about a minute and a
+half once their layouts exist. The views are build products and are not
+kept in the repository.
+
+8.2 Contents
+------------
+
+The files of each level are listed below, with LEVEL the module name.
+
+==========================  ===============================================
+File                        Content
+==========================  ===============================================
+``LEVEL.gds``               final layout, with the slices' layout merged at
+                            the top
+``LEVEL.lef``               abstract, pins and full-die obstructions
+``LEVEL.v``                 routed netlist, proven equal to the RTL
+``LEVEL.spef``              parasitics of the final layout
+``LEVEL_MODE.sdc``          constraints of each mode: func, func_fresh,
+                            shift and shift_fresh
+``LEVEL_CORNER.lib``        timing view of each corner (section 8.3)
+==========================  ===============================================
+
+The SDC files are written from the level's constraints with every helper
+resolved, so they name only ports, pins and clocks. Their port delays refer
+to the register whose clock arrival lies nearest the mean at SS.
+
+8.3 Timing views
+----------------
+
+Each timing view is written with one corner loaded, from the level's
+constraints in the mode listed below without their input drivers, so that
+the clock port's driver is not counted into every arc.
+
+============  =====  ===========  ================  ============
+View          Cells  Mode         Cell derate       SRAM derate
+                                  late / early      late / early
+============  =====  ===========  ================  ============
+``ss_aged``   SS     func         1.113 / 0.95      1.166 / 0.90
+``ss_fresh``  SS     func_fresh   1.05 / 0.95       1.10 / 0.90
+``ff_aged``   FF     func         1.113 / 0.95      1.166 / 0.90
+``ff_fresh``  FF     func_fresh   1.05 / 0.95       1.10 / 0.90
+``tt_aged``   TT     func         1.113 / 0.95      1.166 / 0.90
+============  =====  ===========  ================  ============
+
+The aged derate covers the clock path too, so ``ff_aged`` checks hold with
+the clock-path cells 6 % late. Net delays take 1.05 late and 0.95 early in
+every view.
+
+A view models the following.
+
+* The setup and hold checks of every input against its clock, computed
+  through the block with the derates of its row above.
+* Clock-to-output arcs of every output, each with a late group and an early
+  group. The early group is the one marked with ``sdf_cond`` "1'b1".
+* The shortest and longest clock tree path of each clock, the minimum period
+  and pulse width, pin capacitances and the limits of each pin.
+
+A view leaves the following out.
+
+* Derates on its delay arcs. The clock-to-output arcs and the clock tree
+  paths are written without derates, so the aged and fresh views of one corner
+  differ only in their checks, minimum period and pulse width. The
+  integrating level must derate the block's arcs with its own
+  ``set_timing_derate -cell_delay``, as the top's constraints do for each
+  slice.
+* Path exceptions given with ``-through`` or ``-to``. At the top these are
+  the functional false path from ``scan_in`` through the slice scan pins and
+  the bounds on the slice reset pins, so those arcs are tighter than the
+  constraints.
+* The shift modes. ``scan_en`` and ``test_mode`` are held at 0 and have no
+  arcs. Shift timing at the chip comes from the shift SDC with the netlist
+  and SPEF.
+* Power. The power figures are those of section 6.3.
+
+The SRAM timing rests on typical-only models with the derates above, so
+every figure through an SRAM is an estimate.
+
+The clock tree paths of ``clk`` in the views written from s06 and t16 are
+given below, without derates.
+
+=========  ==============  ==============
+Corner     Top (ps)        Slice (ps)
+=========  ==============  ==============
+SS         334 to 461      152 to 235
+TT         263 to 362      116 to 181
+FF         224 to 307      97 to 152
+=========  ==============  ==============
+
+8.4 What was run
+----------------
+
+The view scripts were run on copies of the final databases of s06 and t16.
+Every view of both levels was written. OpenROAD then read each level's
+netlist, SPEF and func SDC, and at the top the slice's LEF and ``ss_aged``
+view, and linked and annotated them without a warning. It gave +10.5 ps of
+setup and +35.9 ps of hold at SS for the slice, and +20.1 ps and +32.1 ps for
+the top. ``make views`` itself has not been run through the layout targets.
+
+9. Known Limits and Open Items
+==============================
+
+The block is not signed off. The items below are open, each with its
+figure and the run that gave it.
+
+==========================  =====================================  ==================
+Item                        Figure                                 Run
+==========================  =====================================  ==================
+top IR drop, sign-off       4.38 % VSS, 3.98 % VDD against 1.5 %.  top sign-off,
+command                     A fault of the command, with the own   third run
+                            check at 1.229 % standing in
+idle-to-full cell power     slice 15.08 %, top 41.83 %, against    run 11
+                            15 %
+surviving mutants           slice 1 of 30 and 2 of 20 in control,  sign-off runs,
+                            top 4 of 30 and 5 of 20 in control.    slice fourth,
+                            Of these, 1 and 4 are missing tests    top third
+global routing overflow     81 tracks on 76 gcell edges, with no   t16
+at the top                  violation after detailed routing
+slice utilization           59.27 % against 62 %                   run 11
+DRC coverage                110 of 550 windows at the slice, 522   sign-off runs
+                            of 2,610 at the top
+timing views                delay arcs without derates, and the    section 8.3
+                            exceptions with -through or -to left
+                            out
+clock insertion             454.3 to 497.7 ps, below the planned   run 11
+                            window of 530 to 650 ps
+==========================  =====================================  ==================
