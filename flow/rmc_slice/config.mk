@@ -64,6 +64,8 @@ export SCAN_SYNC_FIRST_STAGE         = sync[^.]*\.meta
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # ------------------------------------------------------------------------------
 # Clock tree
