@@ -38,10 +38,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Two slice columns (245.16 um) with an 80 um spine between them, and two
+# Two slice columns (234.47 um) with an 80 um spine between them, and two
 # slice rows (214.92 um) with a 12 um channel.
-export DIE_AREA             = 0 0 572.508 442.80
-export CORE_AREA            = 1.08 0.54 571.428 442.26
+export DIE_AREA             = 0 0 551.124 442.80
+export CORE_AREA            = 1.08 0.54 550.044 442.26
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO     = 1 1
@@ -54,6 +54,7 @@ export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/io_registers.tcl
+export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/fence_port_cells.tcl
 
 # ------------------------------------------------------------------------------
 # Scan
