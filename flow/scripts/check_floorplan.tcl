@@ -10,7 +10,7 @@
 # ------------------------------------------------------------------------------
 set level $::env(CHECK_LEVEL)
 set targets [dict create \
-  rmc_slice   {width 234.5 height 214.9 utilization {0.45 0.72} max_layer M6 clock_layers M5-M6 supply_pin_layer M6} \
+  rmc_slice   {width 234.5 height 214.9 utilization {0.59 0.65} max_layer M6 clock_layers M5-M6 supply_pin_layer M6} \
   calella_rmc {width 551.1 height 442.8 utilization {0.80 0.93} max_layer M7 clock_layers M6-M7 supply_pin_layer {}}]
 if { ![dict exists $targets $level] } {
   puts "FAIL unknown level $level"

@@ -89,6 +89,7 @@ place_in_core [dict get $sequence_macros 1] $sequence_x $south_y MY
 # blockage beyond it keeps global placement back as well, leaving room for the
 # 262 pin wires of every macro. It is soft because the row-end taps lie in it.
 set face_width 2.0
+set mouth_depth 3.0
 set halo [expr { $::env(MACRO_ROWS_HALO_X) }]
 foreach inst [concat [dict values $bitmap_macros] [dict values $sequence_macros]] {
   set box [$inst getBBox]
@@ -102,4 +103,24 @@ foreach inst [concat [dict values $bitmap_macros] [dict values $sequence_macros]
   }
   set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
   $blockage setSoft
+
+  # Address and clock pins sit at the band end of the face, and their wires
+  # turn into the band there. The blockage reaches into the band by the
+  # mouth depth so that cells leave those turns room.
+  if { $orientation == "R0" || $orientation == "MX" } {
+    set face_x1 $x1
+    set face_x2 [$box xMin]
+  } else {
+    set face_x1 [$box xMax]
+    set face_x2 $x2
+  }
+  if { $orientation == "R0" || $orientation == "MY" } {
+    set mouth_y1 [$box yMax]
+    set mouth_y2 [expr { [$box yMax] + round($mouth_depth * $tech_dbu) }]
+  } else {
+    set mouth_y1 [expr { [$box yMin] - round($mouth_depth * $tech_dbu) }]
+    set mouth_y2 [$box yMin]
+  }
+  set mouth [odb::dbBlockage_create $block $face_x1 $mouth_y1 $face_x2 $mouth_y2]
+  $mouth setSoft
 }
