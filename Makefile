@@ -137,8 +137,18 @@ sources-current: $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
 # ----------------------------------------------------------------------------
 # Sign-off: every level from a clean build, then the project's own checks
 # ----------------------------------------------------------------------------
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: signoff-rmc_slice signoff-calella_rmc checks
+# With make -j, the own checks on the routed layouts run beside the sign-off
+# runs, which run one level at a time. The top's IR check waits for the top's
+# sign-off power report.
+LAYOUT_CHECKS := check-utilization check-vt check-clock-tree check-flat-timing check-power \
+                 check-reset check-scan
+
+.PHONY: signoff signoff-layout-checks $(addprefix signoff-,$(LEVELS))
+signoff: signoff-calella_rmc signoff-layout-checks
+	$(MAKE) check-ir-top
+
+signoff-layout-checks: rmc_slice-final calella_rmc-final
+	$(MAKE) $(LAYOUT_CHECKS)
 
 signoff-rmc_slice: rmc_slice-final sources-current
 	$(SIGNOFF) run signoff/rmc_slice.toml -j $(SIGNOFF_J)
