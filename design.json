@@ -77,6 +77,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=loss",
+      "+test=timers",
       "+test=idle"
     ]
   },
