@@ -72,3 +72,51 @@ $(foreach level,rmc_slice calella_rmc,$(eval $(call eq_level,$(level))))
 
 .PHONY: equivalence
 equivalence: $(addprefix equivalence-,rmc_slice calella_rmc)
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+# A mutant is a patch in tests/cases/mutants, applied to a copy of rtl/. Its
+# synthesized netlist is proved equal to the design's own RTL, which shows
+# that the change is seen at no port of the level.
+# make equivalence-mutant MUTANT=nominate_reset LEVEL=calella_rmc
+MUTANT      ?= nominate_reset
+LEVEL       ?= calella_rmc
+MUTANT_DIR   = build/mutants/$(MUTANT)-$(LEVEL)
+MUTANT_SDC   = constraints/$(LEVEL).sdc
+MUTANT_RTL   = $(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(call design_files,$($(LEVEL)_EQ_JSON)))
+
+.PHONY: equivalence-mutant
+equivalence-mutant:
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)/synth $(MUTANT_DIR)/check/in
+	cp -r rtl $(MUTANT_DIR)/rtl
+	patch -p1 -d $(MUTANT_DIR) < tests/cases/mutants/$(MUTANT).patch
+	SYNTH_THREADS=$(EQ_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(LEVEL) $(MUTANT_DIR)/synth $(MUTANT_SDC) \
+	  $(MUTANT_RTL) > $(MUTANT_DIR)/synth/synth.log 2>&1 || { tail -n 20 $(MUTANT_DIR)/synth/synth.log; exit 1; }
+	$(EQ_REF_TOOL) --top $(LEVEL) $(addprefix --lib ,$($(LEVEL)_EQ_LIBS)) $($(LEVEL)_EQ_BOXES) --remove-port scan_out \
+	  -o $(MUTANT_DIR)/check/in/ref.v $(call design_files,$($(LEVEL)_EQ_JSON)) > $(MUTANT_DIR)/check/ref.log 2>&1 \
+	  || { tail -n 20 $(MUTANT_DIR)/check/ref.log; exit 1; }
+	python3 scripts/strip_ports.py --top $(LEVEL) --port scan_out $(MUTANT_DIR)/synth/synth.v $(MUTANT_DIR)/check/in/net.v
+	cp -r $(MUTANT_DIR)/synth/stages $(MUTANT_DIR)/check/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(LEVEL)"; \
+	  echo "verilog_design2_top: $(LEVEL)"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $($(LEVEL)_EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$($(LEVEL)_EQ_CLOCKS)]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "threads: $(EQ_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	  $(if $($(LEVEL)_EQ_EXTRA),echo "$($(LEVEL)_EQ_EXTRA)";) \
+	} > $(MUTANT_DIR)/check/job.yaml
+	cd "$$(realpath $(MUTANT_DIR)/check)" && $(EQ_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep "Verdict" run.log; \
+	  echo "equivalence of mutant $(MUTANT) at $(LEVEL): exit $$status"; exit $$status
