@@ -32,8 +32,9 @@ The bench gained the run ``timers`` and two rounds of
   far end of the configured range, at slot 51, through the bypass.
 
 Each test was run on a copy of the RTL in which every survivor can be
-switched on by itself. On the design both runs passed. The lines below are
-from the runs with one survivor switched on.
+switched on by itself, and every run passed on the design, in ``make bench``
+as well as in the mutant check. The lines below are from the runs with one
+survivor switched on.
 
 .. code-block:: text
 
@@ -42,8 +43,9 @@ from the runs with one survivor switched on.
    survivor 30: BENCH FAIL ring: credit of the reconfigured group at cycle 54078: got group 16 base 49152 outstanding 15 credits -1 refused 0 ...
 
 On the design the longest gap of ``expiry_every_lap`` was 4,110 cycles over
-1,984 gaps. The twelve runs took 23.1 s together in the sign-off check, of
-which ``timers`` took 3.9 s for 105,468 cycles.
+1,984 gaps. The twelve runs took 16.6 s together in ``make bench`` and
+23.1 s in the mutant check, of which ``timers`` took 2.2 s and 3.9 s for
+105,468 cycles.
 
 3. Proofs
 =========
