@@ -10,14 +10,17 @@ set clock_net [$clock_port getNet]
 set pin_box [$clock_port getBBox]
 set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
 
+# Other gates may hang on the same net beside their own registers, so the
+# root gate is the one of the slice's top module (u_clock_gate).
 set gates {}
 foreach iterm [$clock_net getITerms] {
-  if { [regexp {^ICG} [[[$iterm getInst] getMaster] getName]] } {
-    lappend gates [$iterm getInst]
+  set inst [$iterm getInst]
+  if { [regexp {^ICG} [[$inst getMaster] getName]] && [string match u_clock_gate.* [$inst getName]] } {
+    lappend gates $inst
   }
 }
 if { [llength $gates] != 1 } {
-  error "expected one root clock gate on $::env(ROOT_GATE_CLOCK), found [llength $gates]"
+  error "expected one root clock gate u_clock_gate on $::env(ROOT_GATE_CLOCK), found [llength $gates]"
 }
 set gate [lindex $gates 0]
 set gate_width [[$gate getMaster] getWidth]
