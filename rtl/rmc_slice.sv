@@ -109,6 +109,7 @@ module rmc_slice
     .clk                (clk),
     .gated_clk          (gated_clk),
     .reset_n            (reset_n),
+    .test_enable        (scan_en | test_mode),
     .sl_evt_valid       (sl_evt_valid),
     .sl_evt_kind        (sl_evt_kind),
     .sl_evt_group       (sl_evt_group),

@@ -8,6 +8,7 @@ module rmc_slice_issue
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        reset_n,
+  input  logic        test_enable,
 
   input  logic        sl_evt_valid,
   input  logic [2:0]  sl_evt_kind,
@@ -59,11 +60,20 @@ module rmc_slice_issue
     end
   end
 
-  // The issue register runs on the ungated clock, because the root gate opens
-  // only from registered state. It loads every cycle: an enable here would
-  // become a second clock gate on the clock pin, and the fields are read
-  // only while issue_valid is high.
-  always_ff @(posedge clk) begin
+  // The issue register stays ahead of the root gate, because that gate opens
+  // only from registered state. Its fields sit behind a gate of their own,
+  // placed beside them, which opens on sl_evt_valid for the issue's capture
+  // edge. The fields are read only while issue_valid is high.
+  logic issue_clk;
+
+  rmc_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (sl_evt_valid),
+    .test_enable (test_enable),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     issue_same     <= same_group;
     issue_kind     <= sl_evt_kind;
     issue_group    <= sl_evt_group;
