@@ -38,6 +38,9 @@ module calella_rmc
   logic core_reset_n;
   logic ring_reset_n;
   logic phase;
+  logic test_enable;
+
+  assign test_enable = scan_en || test_mode;
 
   rmc_reset_sync u_core_reset (
     .clk       (clk),
@@ -128,6 +131,7 @@ module calella_rmc
   rmc_issue u_issue (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_enable     (test_enable),
     .phase           (phase),
     .core_ready      (core_ready),
     .evt_valid       (evt_valid),
@@ -285,11 +289,8 @@ module calella_rmc
   // their own gates open after that until they have drained.
   localparam int ACTIVE_CYCLES = 16;
 
-  logic       test_enable;
   logic [4:0] active_count;
   logic       active;
-
-  assign test_enable = scan_en || test_mode;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n)
@@ -371,6 +372,8 @@ module calella_rmc
   rmc_timer_walker u_timer (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .test_enable    (test_enable),
+    .active         (active),
     .phase          (phase),
     .timeout        (timeout),
     .tmr_valid      (sl_tmr_valid),

@@ -7,6 +7,7 @@ module rmc_issue
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic                    phase,
   input  logic                    core_ready,
 
@@ -66,14 +67,24 @@ module rmc_issue
   assign accept          = evt_valid && evt_ready;
   assign incoming_slice  = evt_data[EVT_GROUP_LSB+SLICE_GROUP_WIDTH +: 2];
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      event_opcode   <= evt_data[EVT_OPCODE_LSB +: 2];
-      event_group    <= evt_data[EVT_GROUP_LSB +: SLICE_GROUP_WIDTH];
-      event_receiver <= evt_data[EVT_RECEIVER_LSB +: 4];
-      event_psn      <= evt_data[EVT_PSN_LSB +: PSN_WIDTH];
-      event_bitmap   <= evt_data[EVT_BITMAP_LSB +: 64];
-    end
+  // The gate opens on the event's own capture edge. It is placed beside the
+  // input register, so it sees the clock only a few buffers ahead of the
+  // register, and evt_valid meets it within the input budget.
+  logic input_clk;
+
+  rmc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    event_opcode   <= evt_data[EVT_OPCODE_LSB +: 2];
+    event_group    <= evt_data[EVT_GROUP_LSB +: SLICE_GROUP_WIDTH];
+    event_receiver <= evt_data[EVT_RECEIVER_LSB +: 4];
+    event_psn      <= evt_data[EVT_PSN_LSB +: PSN_WIDTH];
+    event_bitmap   <= evt_data[EVT_BITMAP_LSB +: 64];
   end
 
   // ---------------------------------------------------------------------------
@@ -206,27 +217,47 @@ module rmc_issue
   // ---------------------------------------------------------------------------
   // An issue that can make a request (NACK or expiry) is counted until its
   // result reaches the queue eight cycles later.
+  logic [SLICES-1:0] in_flight_any;
+  logic              reserve_open;
+  logic              reserve_clk;
+
+  // The counts change only with an issue or while one is in flight
+  assign reserve_open = !rst_n || (|issue_event) || (|issue_pseudo) || (|in_flight_any);
+
+  rmc_clock_gate u_reserve_gate (
+    .clk         (clk),
+    .enable      (reserve_open),
+    .test_enable (test_enable),
+    .gclk        (reserve_clk)
+  );
+
   for (genvar i = 0; i < SLICES; i++) begin : g_reserve
     logic       may_request;
     logic [7:0] in_flight;
     logic [2:0] in_flight_count;
 
-    assign may_request = (issue_event[i] && event_opcode == OP_NACK)
-                      || (issue_pseudo[i] && !pseudo_ring);
+    assign may_request      = (issue_event[i] && event_opcode == OP_NACK)
+                           || (issue_pseudo[i] && !pseudo_ring);
+    assign in_flight_any[i] = |in_flight;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge reserve_clk) begin
       if (!rst_n) begin
         in_flight       <= '0;
         in_flight_count <= '0;
-        room[i]         <= 1'b0;
       end else begin
         in_flight <= {in_flight[6:0], may_request};
         if (may_request && !in_flight[7])
           in_flight_count <= in_flight_count + 1'b1;
         else if (!may_request && in_flight[7])
           in_flight_count <= in_flight_count - 1'b1;
-        room[i] <= ({1'b0, queue_used[i]} + 10'(in_flight_count)) <= 10'(QUEUE_DEPTH - RESERVE);
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        room[i] <= 1'b0;
+      else
+        room[i] <= ({1'b0, queue_used[i]} + 10'(in_flight_count)) <= 10'(QUEUE_DEPTH - RESERVE);
     end
   end
 

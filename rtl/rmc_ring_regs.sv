@@ -192,6 +192,21 @@ module rmc_ring_regs
     .q     (request_seen)
   );
 
+  // The request sequence holds still in IDLE until a request is seen, so its
+  // registers take the clock only from then until the sequence is back in
+  // IDLE with nothing withdrawn.
+  logic request_open;
+  logic request_clk;
+
+  assign request_open = !rst_n || request_seen || (state != IDLE) || withdrawn;
+
+  rmc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_open),
+    .test_enable (test_enable),
+    .gclk        (request_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Address decode
   // ---------------------------------------------------------------------------
@@ -235,7 +250,7 @@ module rmc_ring_regs
   assign register_value[9]  = refused;
   assign register_value[10] = ignored;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (state == IDLE && request_seen) begin
       for (int r = 0; r < REGISTERS; r++)
         select[r] <= (request_address == register_address[r]);
@@ -262,7 +277,7 @@ module rmc_ring_regs
   // fall. Such a request is executed to its end without an acknowledge, and
   // the next request waits in IDLE for its own execution, instead of taking
   // this one's answer.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (!rst_n)
       withdrawn <= 1'b0;
     else if (state == IDLE)
@@ -278,7 +293,7 @@ module rmc_ring_regs
   // ---------------------------------------------------------------------------
   // Decode and execution take a cycle each, so that the address decode does
   // not reach the register enables.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (!rst_n) begin
       state            <= IDLE;
       ring_acknowledge <= 1'b0;
@@ -342,7 +357,7 @@ module rmc_ring_regs
   end
 
   // Request fields are stable while the synchronized request is high.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (state == IDLE && request_seen) begin
       write_q   <= request_write;
       group_q   <= request_address[10:0];
@@ -350,7 +365,7 @@ module rmc_ring_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (state == DECODE)
       response_data <= (write_q || decode_error) ? 32'd0 : decode_data;
     else if (state == GROUP_ANSWER && read_valid[answer_slice])

@@ -7,6 +7,8 @@ module rmc_timer_walker
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
+  input  logic                    active,
   input  logic                    phase,
   input  logic [10:0]             timeout,
 
@@ -33,6 +35,10 @@ module rmc_timer_walker
   localparam int TABLE_DEPTH = 8;
   localparam int MAX_DELAY   = 1023;
 
+  // Timer writes, completions, the table and the nomination FIFO run on the
+  // write-side clock, gated below
+  logic write_clk;
+
   // ---------------------------------------------------------------------------
   // Timer write holds, one per slice
   // ---------------------------------------------------------------------------
@@ -46,7 +52,7 @@ module rmc_timer_walker
   logic [SLICES-1:0][8:0]  done_group;
 
   for (genvar i = 0; i < SLICES; i++) begin : g_hold
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
       if (!rst_n) begin
         hold_valid[i] <= 1'b0;
         done_q[i]     <= 1'b0;
@@ -59,7 +65,7 @@ module rmc_timer_walker
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
       if (tmr_done[i])
         done_group[i] <= tmr_group[i];
       if (tmr_valid[i]) begin
@@ -79,7 +85,7 @@ module rmc_timer_walker
   // ---------------------------------------------------------------------------
   logic [10:0] clear_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       clear_index <= '0;
       clear_done  <= 1'b0;
@@ -122,7 +128,7 @@ module rmc_timer_walker
     hold_write[write_slice] = any_hold && clear_done;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n)
       timer_write <= 1'b0;
     else
@@ -143,7 +149,7 @@ module rmc_timer_walker
     assign hold_delay[i] = (shifted > 18'(MAX_DELAY)) ? 10'(MAX_DELAY) : shifted[9:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (any_hold) begin
       write_group <= {write_slice, hold_group[write_slice]};
       write_armed <= hold_armed[write_slice];
@@ -364,7 +370,7 @@ module rmc_timer_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
       entry_decided <= '0;
@@ -398,7 +404,7 @@ module rmc_timer_walker
     .WIDTH (38),
     .DEPTH (FIFO_DEPTH)
   ) u_nominations (
-    .clk       (clk),
+    .clk       (write_clk),
     .rst_n     (rst_n),
     .push      (nominate_q),
     .push_data (nominate_entry),
@@ -414,8 +420,29 @@ module rmc_timer_walker
   assign nominate_retry = nominate_head[2:0];
 
   // ---------------------------------------------------------------------------
+  // Write-side clock gate
+  // ---------------------------------------------------------------------------
+  // Timer writes and completions arrive only within the active window of an
+  // issue, so the write side needs no clock while the walker only reads.
+  // Every term of the enable is a register or a plain decode of one.
+  logic write_side_open;
+
+  assign write_side_open = !rst_n || !clear_done || active
+                        || (|hold_valid) || timer_write || (|done_q)
+                        || nominate_q || nominate_pop || nominate_valid || (|entry_valid);
+
+  rmc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_side_open),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  write_side_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    !write_side_open |-> (tmr_valid == '0 && tmr_done == '0));
   claims_in_range: assert property (@(posedge clk) disable iff (!rst_n)
     table_claims <= 4'(TABLE_DEPTH) && fifo_claims <= 3'(FIFO_DEPTH));
   table_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(expired && !free_found));
