@@ -751,16 +751,27 @@ synchronizers are outside the chains.
 Clock gates are rmc_clock_gate wrappers around ICGx2_ASAP7_75t_R. Either
 ``scan_en`` or ``test_mode`` holds every gate open through its SE pin. Each
 slice gates its own clock with a root gate near its clock pin. The gate is
-enabled from registers only: the issue register, which runs on the ungated
-clock and loads every cycle, the stages in flight and the clear sequence.
-Synthesis ties the test pin of the gates that it infers low, so the layout
-flow connects those pins to ``scan_en`` after the floorplan. Synthesis
-adds enable-based gates on the pipeline registers. While the block is idle,
-only the timer walker, the input stage and the ring node run in the top. The
-top's credit merge, each retransmit queue, the retransmit output and the
+enabled from registers only: the issue register, which runs ahead of the root
+gate, the stages in flight and the clear sequence. The fields of the issue
+register sit behind a gate of their own beside them, enabled by
+``sl_evt_valid`` for the issue's capture edge, and only ``issue_valid`` loads
+every cycle. Synthesis ties the test pin of the gates that it infers low, so
+the layout flow connects those pins to ``scan_en`` after the floorplan.
+Synthesis adds enable-based gates on the pipeline registers.
+
+The top's credit merge, each retransmit queue, the retransmit output and the
 counters sit behind coarse gates of their own. Each gate opens from a register
 for 16 cycles after any issue to a slice, which covers the eight cycles until
-its results arrive, and stays open while its unit holds data.
+its results arrive, and stays open while its unit holds data. The timer
+walker's write side (timer write holds, completions, the write register, the
+outstanding-expiry table, the nomination FIFO and the clear sequence) runs
+behind a gate that is open during reset and the clear, within the same
+16-cycle window and while any of its own state is pending. The event input
+register is gated by the accept itself, the retransmit reservation counts
+while an issue is in flight, and the ring request sequence from a seen
+request until it is back in IDLE. While the block is idle, only the walker's
+read side, the admission and pseudo-event flags, the counter sources and the
+ring node take every clock edge in the top.
 
 12. Floorplan
 =============
@@ -838,6 +849,15 @@ ef92b7b    reset bypass select built from    the top's sign-off crossing check
            in rmc_ring_regs                  request take the old answer
                                              (``+test=ring_reset``, case
                                              ``withdrawn_request``)
+e764982    issue register fields of the      the idle power report of the slice
+           slice behind a gate enabled by    gave 0.142 mW of its 0.384 mW to
+           ``sl_evt_valid``                  the issue register, which loaded
+                                             every cycle on the free clock
+63bc4b3    gates on the walker's write       the idle power report of the top
+           side, the event input register,   gave 0.75 mW to walker registers
+           the reservation counts and the    and 0.96 mW of clock tree to
+           ring request sequence             registers on the free clock that
+                                             idle leaves unchanged
 =========  ================================  ===================================
 
 12.3 Layers and pins
@@ -910,6 +930,16 @@ Standard-cell idle power must stay within 15% of full-load power at each
 level. Idle means link up, no events, ring quiet and timers walking. Full load
 is the sustained workload of the testbench, which also gives the activity for
 the power analysis.
+
+The idle run of the testbench configures 16 groups and sends four transmits to
+each at the default TIMEOUT of 28 laps, so every one of them holds an armed
+timer with its deadline at least 27 laps ahead. From reset on, ``evt_data``
+holds still whenever ``evt_valid`` is low. After the credits have left, the
+run sends no event and no ring frame while the walker makes three laps
+(12,288 cycles), and no credit, retransmit request or expiry may appear in
+that window. The power analysis takes the activity of the whole run, which
+also holds reset, the clear sequence, the configuration and the register
+reads after the window.
 
 The static IR-drop limit of 3% per rail is shared as 1.5% inside the slice
 and 1.5% in the top grid, because a slice cell sees the top's drop at the
