@@ -65,6 +65,10 @@ Attempt  Change                                          Top ratio    Slice
          queues, output unit and counters (c36de64)
 2        idle run holds ``evt_data`` still, as an idle   41.83 %      15.08 %
          link does (baa0c93), measured on t16
+3        idle run with armed timers and a still bus      21.0 %       9.6 %
+         (77ab95a, f658e97), gates on the registers
+         that loaded every cycle at both levels
+         (e764982, 63bc4b3), measured on t17 and s07
 =======  ==============================================  ===========  ==========
 
 The figures of attempts 0 and 1 were measured on earlier layouts (t13, s05),
@@ -77,6 +81,10 @@ tree 1.27 mW, the timer walker 0.75 mW (it sweeps all 2,048 timers whether
 any is armed), repair buffers 0.49 mW, the issue unit 0.22 mW and the core
 side of the ring registers 0.20 mW. The tree and the issue unit run on the
 free clock because an input event cannot open a gate a cycle ahead (finding
-5 of section 3 of ``doc/design_review.rst``). The next attempt is to stop the walker, and gate its part of
+5 of section 3 of ``doc/design_review.rst``). The next attempt was to stop the walker, and gate its part of
 the tree, while no timer is armed; it was not made in this run, since it
 changes the top after its sign-off run had started.
+
+Attempt 3 keeps the walker walking over armed timers, as the specification's
+idle requires, and is described in ``runs/12_idle_power.rst``. The slice
+meets the target there, and the top still misses it.
