@@ -65,7 +65,7 @@ Attempt  Change                                          Top ratio    Slice
          queues, output unit and counters (c36de64)
 2        idle run holds ``evt_data`` still, as an idle   41.83 %      15.08 %
          link does (baa0c93), measured on t16
-3        idle run with armed timers and a still bus      21.0 %       9.6 %
+3        idle run with armed timers and a still bus      21.07 %      9.60 %
          (77ab95a, f658e97), gates on the registers
          that loaded every cycle at both levels
          (e764982, 63bc4b3), measured on t17 and s07

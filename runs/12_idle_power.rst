@@ -123,16 +123,16 @@ from 108 to 3 in the slice.
 5. Results
 ==========
 
-The ratios are given below. The check's own figures are marked as such, and
-the others are ratios of the group sums, which came within 1 % of the
-check's level figures on t16 and s06.
+The ratios are given below. The check was not run on t16 and s06 with the
+new idle run, so that row gives ratios of the group sums, which came within
+1 % of the check's level figures wherever both were taken.
 
 ===============  ================  ============  ============  ==========
 Layouts          Idle run          Top           Slice         Source
 ===============  ================  ============  ============  ==========
 t16, s06         before 77ab95a    41.83 %       15.08 %       check
 t16, s06         from f658e97      38.4 %        15.7 %        groups
-t17, s07         from f658e97      21.0 %        9.6 %         groups
+t17, s07         from f658e97      21.07 %       9.60 %        check
 ===============  ================  ============  ============  ==========
 
 The groups of the top are compared below (mW). The first column is t16 with
@@ -180,6 +180,14 @@ The gates also lower full-load power, by 0.40 mW at the top and 0.21 mW in
 each slice, because the registers that they hold were idle for much of the
 workload too.
 
+The check's own lines on t17 and s07 are these:
+
+.. code-block:: text
+
+   u_slice3     idle     0.226 mW  full     2.350 mW  ratio   9.60%
+   calella_rmc  idle     1.503 mW  full     7.136 mW  ratio  21.07%
+   FAIL power_ratio: calella_rmc idle power is 21.07% of full load
+
 The layouts stay clean, and the design keeps its function.
 
 ==========================  ==================================  ========
@@ -213,25 +221,30 @@ either level exceeds the 60 ps transition limit in the flow's report.
 6. What still misses
 ====================
 
-The top misses the 15 % target. Its idle cells take 1.513 mW over the whole
-idle run, and 1.283 mW in the window alone, where the clock tree takes
-0.710 mW. That tree runs for the registers and gates that need every edge:
-the walker's read side, the admission and pseudo-event flags, the enable
-registers of the coarse gates and the gates' own clock pins, spread along
-the 440 um spine. The trunk to the four slice pins takes 0.17 mW of it and
-the walker's SRAM clock 0.05 mW. The repair buffers take 0.19 mW, spread over
-many nets, among them ``evt_ready`` and ``phase``, which toggle in every
-slot, and the ring input wires, which the bench drives with random data
-while the ring is quiet (0.018 mW). Meeting the
-target needs about 0.43 mW less at the top. A gate on each slice's trunk at
-the spine branch, enabled from the top's issue registers, would remove at
-most the trunk's 0.17 mW and has to keep the 60 ps clock slew on M6 and M7,
-so it alone would not close the gap.
+The top misses the 15 % target at 21.07 %. Meeting it needs about 0.43 mW
+less idle power at the top, against 7.14 mW at full load. The top's cells
+take 1.503 mW over the whole idle run and 1.283 mW in the window alone, where
+the clock tree takes 0.710 mW. That tree runs for the registers and gates that
+need every edge: the walker's read side, the admission and pseudo-event
+flags, the enable registers of the coarse gates and the gates' own clock
+pins, spread along the 440 um spine. The trunk to the four slice pins takes
+0.17 mW of it and the walker's SRAM clock 0.05 mW. The repair buffers take
+0.19 mW, spread over many nets, among them ``evt_ready`` and ``phase``, which
+toggle in every slot, and the ring input wires, which the bench drives with
+random data while the ring is quiet (0.018 mW).
+
+A gate on each slice's trunk at the spine branch, enabled from the top's
+issue registers, would remove at most the trunk's 0.17 mW and has to keep the
+60 ps clock slew on M6 and M7, so it alone would not close the gap.
 
 7. Not checked
 ==============
 
 The sign-off command was not run on s07 or t17, and neither was the top's
-own IR-drop check, which reads the sign-off power report. The idle run's
-window was measured apart from the check by cutting its activity file at the
-window's two FIGURE lines, which the check does not do.
+own IR-drop check, which reads the sign-off power report. The group
+breakdowns were taken from the layout tool's own power report, whose totals
+equal the timer's to four digits on t16. The idle run's window was measured
+apart from the check by cutting its activity file at the window's two FIGURE
+lines, which the check does not do. Both layouts have the outlines of the RTL
+freeze, and the slice and top outlines that are being changed will move
+these figures.
