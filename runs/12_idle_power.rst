@@ -245,6 +245,5 @@ own IR-drop check, which reads the sign-off power report. The group
 breakdowns were taken from the layout tool's own power report, whose totals
 equal the timer's to four digits on t16. The idle run's window was measured
 apart from the check by cutting its activity file at the window's two FIGURE
-lines, which the check does not do. Both layouts have the outlines of the RTL
-freeze, and the slice and top outlines that are being changed will move
-these figures.
+lines, which the check does not do. Both layouts have the outlines declared
+at the RTL freeze, so a layout with other outlines needs the check again.
