@@ -150,7 +150,9 @@ signoff: signoff-calella_rmc signoff-layout-checks
 signoff-layout-checks: rmc_slice-final calella_rmc-final
 	$(MAKE) $(LAYOUT_CHECKS)
 
-signoff-rmc_slice: rmc_slice-final sources-current
+# The slice's run reads the committed feed points beside the top's layout;
+# the top's run waits until both files match the routed top.
+signoff-rmc_slice: rmc_slice-final
 	$(SIGNOFF) run signoff/rmc_slice.toml -j $(SIGNOFF_J)
 
 signoff-calella_rmc: calella_rmc-final sources-current signoff-rmc_slice
