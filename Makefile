@@ -147,6 +147,10 @@ LAYOUT_CHECKS := check-utilization check-vt check-clock-tree check-flat-timing c
 signoff: signoff-calella_rmc signoff-layout-checks
 	$(MAKE) check-ir-top
 
+# Under make -j, the top's view step waits for the slice's layout, so that
+# one make alone runs the slice's stages.
+slice-views: | rmc_slice-final
+
 signoff-layout-checks: rmc_slice-final calella_rmc-final
 	$(MAKE) $(LAYOUT_CHECKS)
 
