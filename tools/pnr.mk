@@ -79,7 +79,9 @@ $(1)-inputs: $$($(1)_NETLIST) $$($(1)_SDC)
 $(1)_TRACKED = $(wildcard $(PROJECT_ROOT)/flow/scripts/*.tcl) $(PROJECT_ROOT)/flow/$(1)/config.mk \
   $$($(1)_VIEWS_READ)
 
-$(1)_FLOW = $$(MAKE) -C $(FLOW_HOME) -f Makefile -f $(PROJECT_ROOT)/tools/pnr.mk \
+# The flow's stages run one at a time: its rules give some files as side
+# effects, which a parallel make looks for too early.
+$(1)_FLOW = $$(MAKE) -j1 -C $(FLOW_HOME) -f Makefile -f $(PROJECT_ROOT)/tools/pnr.mk \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$$($(1)_WORK) \
   FLOW_VARIANT=base \
