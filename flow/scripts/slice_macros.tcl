@@ -107,19 +107,22 @@ foreach inst [concat [dict values $bitmap_macros] [dict values $sequence_macros]
   # Address and clock pins sit at the band end of the face, and their wires
   # turn into the band there. The blockage reaches into the band by the
   # mouth depth so that cells leave those turns room.
+  # It also reaches the mouth depth past the face and down beside the
+  # macro, where those wires turn from the face towards the band.
+  set depth [expr { round($mouth_depth * $tech_dbu) }]
   if { $orientation == "R0" || $orientation == "MX" } {
-    set face_x1 $x1
+    set face_x1 [expr { $x1 - $depth }]
     set face_x2 [$box xMin]
   } else {
     set face_x1 [$box xMax]
-    set face_x2 $x2
+    set face_x2 [expr { $x2 + $depth }]
   }
   if { $orientation == "R0" || $orientation == "MY" } {
-    set mouth_y1 [$box yMax]
-    set mouth_y2 [expr { [$box yMax] + round($mouth_depth * $tech_dbu) }]
+    set mouth_y1 [expr { [$box yMax] - $depth }]
+    set mouth_y2 [expr { [$box yMax] + $depth }]
   } else {
-    set mouth_y1 [expr { [$box yMin] - round($mouth_depth * $tech_dbu) }]
-    set mouth_y2 [$box yMin]
+    set mouth_y1 [expr { [$box yMin] - $depth }]
+    set mouth_y2 [expr { [$box yMin] + $depth }]
   }
   set mouth [odb::dbBlockage_create $block $face_x1 $mouth_y1 $face_x2 $mouth_y2]
   $mouth setSoft
