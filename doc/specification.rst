@@ -779,23 +779,25 @@ ring node take every clock edge in the top.
 12.1 Slice
 ----------
 
-Each slice is a near-square block of about 245 x 214 um. The 18 macros cover
-25,281 um2, and the cells are estimated at 7,200 um2 (60,000 instances at
-0.12 um2). At 62% utilization, counted as cells and macros over the core,
-this needs 32,481 / 0.62 = 52,389 um2, and 245 x 214 um gives 52,430 um2.
-The first synthesis gave 3,790 um2 of cells, and the routed slice holds about
-5,400 um2 with its clock tree and hold cells, 59% of the core. The outline is
-kept at the planned size, because the nine macros and five logic columns of a
-row set its width and the two macro rows with the centre band set its height.
+Each slice is a near-square block of 234.47 x 214.92 um. The 18 macros cover
+25,281 um2. The outline was first sized from an estimate of 7,200 um2 of
+cells (60,000 instances at 0.12 um2), which gave 245.16 x 214.92 um; the
+routed slice then sat at 59.3% of its core. It is now sized from the routed
+slice: cells, taps and macros cover 30,800 um2, and at 62% utilization,
+counted as cells and macros over the core, the core needs
+30,800 / 0.62 = 49,677 um2. The two macro rows with the centre band set the
+core height to 213.84 um, so the core is 232.31 um wide and the die
+234.47 x 214.92 um (50,392 um2, against the goal of 50,500 um2). The nine
+macros and five logic columns of a row set the width.
 
 The slice is laid out as eight receiver lanes. Each lane holds the bank 0 and
 bank 1 macros of one receiver pair, upright, with their pin edges facing a
-shared logic column of about 19 um. The column holds the bank select, bypass,
+shared logic column of about 16.4 um. The column holds the bank select, bypass,
 update register and first-zero logic of the two receivers. Four lanes and one
 sequence macro with its own logic column run along the north edge, and the
 other four lanes and sequence macro along the south edge. A row is therefore
-nine macros (9 x 16.72 = 150.5 um) and five logic columns (95 um), 245 um in
-all. The two rows of 84 um macros leave a centre band of 214 - 168 = 46 um,
+nine macros (9 x 16.72 = 150.5 um) and five logic columns (82 um), 232.3 um
+in all. The two rows of 84 um macros leave a centre band of 214 - 168 = 46 um,
 which holds the issue stage, the minimum tree and the result stage. The band
 reaches the slice's pin edge, which faces the top spine.
 
@@ -817,8 +819,10 @@ through the channel between the two east slices.
 
 The outline follows from these parts.
 
-* Width: 2 x 245 + 80 = 570 um.
-* Height: 2 x 214 + 12 = 440 um, an aspect ratio of 1.30.
+* Width: 2 x 234.47 + 80 = 548.9 um, and 551.12 um with the core margins.
+* Height: 2 x 214.92 + 11.88 = 441.7 um, and 442.80 um with the core
+  margins, an aspect ratio of 1.24. The die is 244,038 um2, against the goal
+  of 246,000 um2.
 * Spine: 80 x 440 = 35,200 um2 holding 6,196 um2 of macros
   (4 x 16.72 x 42.0 and 20.33 x 166.6) and 4,200 um2 of cells (35,000 at
   0.12 um2), 30% of its area. The first synthesis gave 8,100 um2 of cells,
@@ -833,6 +837,12 @@ RTL freeze: declared at commit c36de64. The slice die is 245.16 x 214.92 um
 (52,690 um2) and the top die 572.51 x 442.80 um (253,507 um2), an aspect ratio
 of 1.29 with plain channels of 11.8 um. After the freeze an RTL change needs
 a reason from a report, a review or a failing test.
+
+Outlines revised after the freeze, with no RTL change, at commits b7fcb2a
+(slice) and 08ced8b (top): the slice die is 234.47 x 214.92 um (50,392 um2)
+and the top die 551.12 x 442.80 um (244,038 um2), an aspect ratio of 1.24
+with plain channels of 11.88 um. The reason is the slice's utilization of
+59.3% against the 62% above.
 
 Changes after the freeze are listed below with their reasons.
 
