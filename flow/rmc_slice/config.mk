@@ -64,7 +64,7 @@ export SCAN_SYNC_FIRST_STAGE         = sync[^.]*\.meta
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.50
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 3
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # ------------------------------------------------------------------------------
