@@ -220,8 +220,11 @@ valid signals pulse only for the results that the issue makes.
 8. Resets at the ports
 ======================
 
-During a core reset, ``crd_valid`` and ``rtx_valid`` are low from the first
-``clk`` edge after ``rst_n`` falls, and ``evt_ready`` is low until the clear
+During a core reset, ``crd_valid`` and ``rtx_valid`` are low from the third
+``clk`` edge after ``rst_n`` falls at the latest. The reset reaches their
+registers on the first edge in RTL simulation, but the reset net in the
+layout is timed to two periods (specification, section 10), so only the
+third edge is guaranteed. ``evt_ready`` is low until the clear
 sequence has ended (specification, section 10). An event offered in the cycle
 in which ``rst_n`` falls is lost with the rest of the core state. The first
 cycle in which ``evt_ready`` is high accepts an event normally.
