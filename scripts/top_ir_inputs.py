@@ -64,6 +64,31 @@ def cut_lef(text, pitch):
     return "\n".join(out) + "\n", pieces
 
 
+def read_power(path):
+    """The [power] table of a configuration with those of the files it
+    includes (a path or a list of paths, from the project's root), merged
+    as sign-off merges them: sources and macro_mw add up, and a key given
+    twice is an error."""
+    try:
+        config = tomllib.load(open(path, "rb"))
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {path}: {error}")
+    power = {"sources": {}, "macro_mw": {}}
+    include = config.get("include", [])
+    for name in [include] if isinstance(include, str) else include:
+        for key, table in read_power(name).items():
+            for item, value in table.items():
+                if item in power[key]:
+                    fail(f"power.{key}.{item} is given twice, in {name}")
+                power[key][item] = value
+    for key in ("sources", "macro_mw"):
+        for item, value in config.get("power", {}).get(key, {}).items():
+            if item in power[key]:
+                fail(f"power.{key}.{item} is given twice, in {path}")
+            power[key][item] = value
+    return power
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice-lef", required=True)
@@ -77,17 +102,16 @@ def main():
 
     try:
         lef = open(args.slice_lef).read()
-        config = tomllib.load(open(args.config, "rb"))
         power_lines = open(args.power).read().splitlines()
     except OSError as error:
         fail(f"cannot read an input: {error}")
+    power = read_power(args.config)
 
     text, pieces = cut_lef(lef, args.pitch)
     with open(args.out_lef, "w") as handle:
         handle.write(text)
     print(f"top_ir: {pieces} M6 supply pieces in the slice LEF")
 
-    power = config.get("power", {})
     sources = power.get("sources", {})
     if not sources.get("VDD") or not sources.get("VSS"):
         fail("the configuration gives no power.sources for VDD and VSS")
@@ -96,16 +120,7 @@ def main():
             for layer, x, y in sources[net]:
                 handle.write(f"{net} {layer} {x} {y}\n")
 
-    # macro_mw from the configuration and its included limits
-    macro_mw = dict(power.get("macro_mw", {}))
-    include = config.get("include")
-    if include:
-        try:
-            limits = tomllib.load(open(include, "rb"))
-        except OSError as error:
-            fail(f"cannot read {include}: {error}")
-        for name, value in limits.get("power", {}).get("macro_mw", {}).items():
-            macro_mw.setdefault(name, value)
+    macro_mw = power.get("macro_mw", {})
     if "rmc_slice" not in macro_mw:
         fail("no macro_mw for rmc_slice")
 
