@@ -38,11 +38,20 @@ s06    slice   10          final       +10.0        0          +13.0       32   
 t14    top     10          final       +34.0        0          n/r         149    0        n/r
 t15    top     10          final       +23.9        0          n/r         156    0        n/r
 t16    top     10          final       +18.1        0          +9.4        81     0        220564
+s07    slice   14          final       +21.1        0          +11.8       2      0        30836
+t17    top     14          final       +21.2        0          +11.9       0      0        211506
+s08    slice   14          final       +35.8        0          +10.8       0      0        n/r
+t18    top     14          final       +10.6        0          +10.5       0      0        n/r
+s09    slice   14, 15      final       +14.3        0          +12.0       1      0        30930
+t19    top     14, 15      final       +13.8        0          +14.3       0      0        211529
 =====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
 
 Run t00 is the placement that the records start from, and s01 the slice as it
-was first routed. Runs s06 (commit ceec3c1) and t16 (commit 48bb4bf) are the
-layouts that stand; they were built from a clean folder with the reset bypass
-of commit ef92b7b, and t16 also has the SRAM clock fix of run 10 and the
-ring register change of commit 48bb4bf. n/a marks a
+was first routed. Runs s07 and t17 have the outlines sized at 62 %, and s08
+and t18 add the idle-power clock gates and three sites of cell padding in the
+slice, which left 53 % SLVT. Runs s09 and t19 are the layouts that stand:
+the release run of commit 61e2da6 rebuilt them from an empty build folder,
+and they equal those of commit c1b91d4, the first commit with the slice's
+final placement settings. The top's area is smaller from t17 on because the
+four slices in it, counted as macros, shrank by 2,298 um2 each. n/a marks a
 figure that the stage does not have, and n/r one that was not recorded.
