@@ -15,9 +15,10 @@ place, clock, power, test and time it.
 
 The block is not signed off. The slice passed the sign-off command's full
 run, and the top passed every check of it but its IR drop, which is open as
-a fault of the command (section 9). All figures
-below come from layouts s06 (slice) and t16 (top) unless a section names
-another run. Figures that rest on the typical-only SRAM models are estimates.
+a fault of the command (section 9). All figures below come from the release
+run of release 1.0 (commit 61e2da6, layouts s09 of the slice and t19 of the
+top) unless a section names another run. Figures that rest on the
+typical-only SRAM models are estimates.
 
 2. Outline, Pins and Layers
 ===========================
@@ -30,10 +31,10 @@ The outlines of both levels are listed below.
 ===========  =====================  ==========  ===================================
 Level        Die (um)               Area (um2)  Contents
 ===========  =====================  ==========  ===================================
-top          572.51 x 442.80        253,507     four slices in two columns, an
+top          551.12 x 442.80        244,038     four slices in two columns, an
                                                 80 um spine with five SRAMs, two
-                                                12 um channels
-slice        245.16 x 214.92        52,690      18 SRAMs in two rows, eight lanes,
+                                                11.88 um channels
+slice        234.47 x 214.92        50,392      18 SRAMs in two rows, eight lanes,
                                                 46 um centre band
 ===========  =====================  ==========  ===================================
 
@@ -49,15 +50,15 @@ by edge, with their extent along the edge.
 ======  ==================================  =====  ============  ====================
 Edge    Ports                               Pins   Layers        Extent along edge
 ======  ==================================  =====  ============  ====================
-west    ``clk``, ``rst_n``, ``evt_*``,      168    M4 (94),      y = 215.5 to 227.3
-        ``ring_*``                                 M6 (74)
-east    ``crd_*``, ``rtx_*``                131    M4 (80),      y = 215.5 to 226.2
-                                                   M6 (51)
-south   ``test_mode``, ``scan_en``,         82     M5 (46),      x = 246.3 to 326.2
-        ``scan_in``, ``scan_out``                  M7 (36)
+west    ``clk``, ``rst_n``, ``evt_*``,      168    M4 (96),      y = 215.5 to 227.3
+        ``ring_*``                                 M6 (72)
+east    ``crd_*``, ``rtx_*``                131    M4 (78),      y = 215.5 to 227.2
+                                                   M6 (53)
+south   ``test_mode``, ``scan_en``,         82     M5 (50),      x = 235.6 to 315.5
+        ``scan_in``, ``scan_out``                  M7 (32)
 ======  ==================================  =====  ============  ====================
 
-The west and east pins sit at the mouths of the two 12 um channels, so the
+The west and east pins sit at the mouths of the two 11.88 um channels, so the
 chip's wires to them arrive on M4 and M6 at those places only. The supply
 pins are the M9 straps, 28 for VDD and 28 for VSS.
 
@@ -83,33 +84,33 @@ slice keeps a 1 um halo inside the top.
 3. Clock
 ========
 
-``clk`` enters on the west edge, on M4 at y = 226.57 um. ``ring_clk`` enters
-on M6 at y = 215.70 um and is asynchronous to ``clk``. The core tree of the
+``clk`` enters on the west edge, on M4 at y = 227.34 um. ``ring_clk`` enters
+on M4 at y = 215.82 um and is asynchronous to ``clk``. The core tree of the
 top runs on M6 and M7 to the four slice clock pins, and each slice's trunk
 runs on M5 and M6 from its pin to its first branch.
 
 The chip must balance the block's registers against its neighbors on the
 same root. The budget and the measured figures from the top clock pin are
-given below. The measured ones come from the project's flat clock check
-(run 11, ``runs/11_own_checks.rst``) over every register of the top and the
-four slices, in the functional mode at SS aged with the extracted parasitics
-of both levels.
+given below. The measured ones come from the project's flat clock check in
+the release run over every register of the top and the four slices, in the
+functional mode at SS aged with the extracted parasitics of both levels.
 
 ======================================  ==================  ==============
 Figure                                  Budget              Measured
 ======================================  ==================  ==============
-insertion delay, every register         530 to 650 ps       454.3 to
-                                                            497.7 ps
-skew over every register                120 ps              43.4 ps
+insertion delay, every register         530 to 650 ps       487.4 to
+                                                            531.2 ps
+skew over every register                120 ps              43.8 ps
 clock pin to each slice clock pin       230 to 250 ps
 slice clock pin to slice registers      300 to 400 ps
-trunk on its layers, top / slice        M6-M7 / M5-M6       96.2 % / 98.6 %
+trunk on its layers, top / slice        M6-M7 / M5-M6       99.5 % / 96.6 %
 ======================================  ==================  ==============
 
-Every register lies below the budget's window. A chip root that is
-balanced to 650 ps therefore sees the block's registers 152 to 196 ps
-early, more than the 120 ps of skew, so the chip must balance to the
-measured insertion or delay the block's clock pin. The timing views carry
+Most registers lie below the budget's window, which the latest reaches at
+531.2 ps. A chip root that is balanced to 650 ps therefore sees the block's
+registers 119 to 163 ps early, more than the 120 ps of skew at the worst, so
+the chip must balance to the measured insertion or delay the block's clock
+pin by about 100 ps. The timing views carry
 the insertion at each corner (section 8.3). ``ring_clk`` has no insertion
 target.
 
@@ -129,7 +130,7 @@ credit or retransmit request leaves during the reset, and requests waiting
 in the queues are lost. After the release, the clear sequence writes every
 sequence entry inactive in 256 cycles and every timer entry disarmed in
 2,048 cycles. ``evt_ready`` stays low until both have ended, at most 2,100
-cycles after ``rst_n`` rises, and the four-state reset check of run 11
+cycles after ``rst_n`` rises, and the four-state reset check of the release run
 measured 2,100. The ring node keeps forwarding, and a ring request that
 reaches the core during the reset or the clear is answered with error.
 
@@ -147,7 +148,7 @@ reset pins drive the registers directly.
 =======
 
 The block is fully scanned with mux-D flops, and every chain stays inside
-one clock domain. The chains of run 11 are listed below.
+one clock domain. The chains of the release layouts are listed below.
 
 ======================  ======  ========  ===============  ==============
 Ports                   Chains  Clock     Flops per chain  Polarity
@@ -166,7 +167,7 @@ synchronizers are outside the chains.
 Both clocks shift at 100 MHz, so the longest chain loads in 510 cycles
 (5.1 us). ``test_mode`` and ``scan_en`` are both 1 in the shift modes and both
 0 in operation, and both are static. Either one holds every clock gate open.
-The scan shift simulation of run 11 passed every chain of both levels.
+The scan shift simulation of the release run passed every chain of both levels.
 
 6. Power
 ========
@@ -206,16 +207,17 @@ The figures used are listed below.
 =======================  ===============  ==========  ==================================
 Part                     Budget           Measured    Run
 =======================  ===============  ==========  ==================================
-slice grid               1.5 %            0.404 %     slice sign-off, third and fourth
-                                                      runs (VSS, 0.299 % on VDD)
-top grid, own check      1.5 %            1.229 %     run 11 (VSS, 1.178 % on VDD)
-top grid, sign-off       1.5 %            4.38 %      top sign-off, third run (open,
+slice grid               1.5 %            0.357 %     release run, slice sign-off (VSS,
+                                                      0.339 % on VDD)
+top grid, own check      1.5 %            1.136 %     release run, make check-ir-top
+                                                      (VSS, 1.082 % on VDD)
+top grid, sign-off       1.5 %            4.67 %      release run, top sign-off (open,
                                                       section 9)
-block, bump to cell      3 %              1.633 %     sum of the first two rows
+block, bump to cell      3 %              1.493 %     sum of the first two rows
 =======================  ===============  ==========  ==================================
 
-On the project's own figures the block uses 1.633 % of the 3 % on its worse
-rail, and 1.367 % is left for any drop above the bumps. With the sign-off
+On the project's own figures the block uses 1.493 % of the 3 % on its worse
+rail, and 1.507 % is left for any drop above the bumps. With the sign-off
 command's figure for the top nothing would be left. That figure places each
 slice's whole current at the middle of the slice's supply stripes and is
 open as a fault of the command.
@@ -235,9 +237,9 @@ fakeram7_2048x39    1        2 mW        2 mW
 ==================  =======  ==========  ==========
 
 The top's analysis gives each slice 84.4 mW, the slice's own figure for its
-18 SRAMs and its cells at TT under the bench's sustained workload. The whole
-block draws 371.8 mW at TT under the same workload (top sign-off, third
-run). These figures rest on the SRAM estimates and are estimates too.
+18 SRAMs and its cells at TT under the bench's sustained workload (84.31 mW
+in the release run). The whole block draws 371.5 mW at TT under the same
+workload (release run, top sign-off). These figures rest on the SRAM estimates and are estimates too.
 
 7. Port Timing
 ==============
@@ -265,9 +267,9 @@ In the functional modes the scan ports carry no data and are timed like the
 events. ``rst_n`` and ``ring_rst_n`` are bounded to two core periods and one
 ring period from the pin and have no hold check. ``test_mode`` and
 ``scan_en`` are static. The top's sign-off timing met every mode and corner,
-with +27.9 ps of setup slack at SS aged and +10.1 ps of hold slack at FF
-(top sign-off, third run). Flat timing over both levels left +8.7 ps of
-setup and +9.4 ps of hold (run 11).
+with +15.9 ps of setup slack at SS aged and +13.3 ps of hold slack at FF
+(release run). Flat timing over both levels left +13.8 ps of setup and
++12.0 ps of hold (release run).
 
 8. Hand-off Views
 =================
@@ -355,26 +357,34 @@ A view leaves the following out.
 The SRAM timing rests on typical-only models with the derates above, so
 every figure through an SRAM is an estimate.
 
-The clock tree paths of ``clk`` in the views written from s06 and t16 are
-given below, without derates.
+The clock tree paths of ``clk`` in the aged views of the release run are
+given below, without derates, at the smallest input transition of the
+view's table. The top's paths run through its tree into the slices'.
 
 =========  ==============  ==============
 Corner     Top (ps)        Slice (ps)
 =========  ==============  ==============
-SS         334 to 461      152 to 235
-TT         263 to 362      116 to 181
-FF         224 to 307      97 to 152
+SS         315 to 508      130 to 271
+TT         248 to 396      101 to 208
+FF         210 to 334      85 to 176
 =========  ==============  ==============
 
 8.4 What was run
 ----------------
 
-The view scripts were run on copies of the final databases of s06 and t16.
-Every view of both levels was written. OpenROAD then read each level's
-netlist, SPEF and func SDC, and at the top the slice's LEF and ``ss_aged``
-view, and linked and annotated them without a warning. It gave +10.5 ps of
-setup and +35.9 ps of hold at SS for the slice, and +20.1 ps and +32.1 ps for
-the top. ``make views`` itself has not been run through the layout targets.
+``make views`` ran on the release build after ``make signoff`` and wrote
+every file of section 8.2 for both levels, 13 a level, in 1 minute 44
+seconds (``runs/15_release.rst`` lists them with their sizes). OpenSTA then
+read the top's netlist, SPEF and func SDC with the slice's ``ss_aged`` view
+and the kit's SS cells, linked them without an error and reported
++15.4 ps of setup slack at SS, against +15.9 ps in the top's sign-off run.
+The SPEF left 34 drivers without parasitics, each an output that drives
+nothing: the unused carry outputs of 10 full adders, 8 tie-low cells whose
+nets have no load, and bits 9 and 10 of each slice's credit and retransmit
+data. The 8 tie-low cells serve no function and are listed in section 9. The top's sign-off run compares the
+slice's LEF, Liberty and netlist that it reads with the slice's own run in
+its check ``levels``; the hand-off copies are written from the same final
+databases.
 
 9. Known Limits and Open Items
 ==============================
@@ -385,22 +395,24 @@ figure and the run that gave it.
 ==========================  =====================================  ==================
 Item                        Figure                                 Run
 ==========================  =====================================  ==================
-top IR drop, sign-off       4.38 % VSS, 3.98 % VDD against 1.5 %.  top sign-off,
-command                     A fault of the command, with the own   third run
-                            check at 1.229 % standing in
-idle-to-full cell power     slice 15.08 %, top 41.83 %, against    run 11
-                            15 %
-surviving mutants           slice 1 of 30 and 2 of 20 in control,  sign-off runs,
-                            top 4 of 30 and 5 of 20 in control.    slice fourth,
-                            Of these, 1 and 4 are missing tests    top third
-global routing overflow     81 tracks on 76 gcell edges, with no   t16
-at the top                  violation after detailed routing
-slice utilization           59.27 % against 62 %                   run 11
-DRC coverage                110 of 550 windows at the slice, 522   sign-off runs
-                            of 2,610 at the top
+top IR drop, sign-off       4.67 % VSS, 4.22 % VDD against 1.5 %.  release run, top
+command                     A fault of the command, with the own   sign-off
+                            check at 1.136 % standing in
+idle-to-full cell power     top 21.24 % against 15 %, after three  release run,
+at the top                  attempts; the slice meets it (9.11 %)  make check-power
+global routing overflow     1 track on 1 gcell edge in the         layout s09
+at the slice                slice's band, with no violation after
+                            detailed routing
+surviving mutants           slice 2 of 20 in control, top 2 of 30  release run,
+                            and 4 of 20 in control; two are        sign-off mutants
+                            missing tests
+DRC coverage                the kit's deck on a sample of each     release run
+                            die's 10 um windows
 timing views                delay arcs without derates, and the    section 8.3
                             exceptions with -through or -to left
                             out
-clock insertion             454.3 to 497.7 ps, below the planned   run 11
-                            window of 530 to 650 ps
+clock insertion             487.4 to 531.2 ps, mostly below the    release run,
+                            planned window of 530 to 650 ps        flat clock check
+unused cells                8 tie-low cells at the top whose nets  release views,
+                            have no load                           section 8.4
 ==========================  =====================================  ==================
