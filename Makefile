@@ -137,29 +137,57 @@ sources-current: $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
 # ----------------------------------------------------------------------------
 # Sign-off: every level from a clean build, then the project's own checks
 # ----------------------------------------------------------------------------
-# With make -j, the own checks on the routed layouts run beside the sign-off
-# runs, which run one level at a time. The top's IR check waits for the top's
-# sign-off power report.
+# Each step runs in a make of its own and leaves PASS or FAIL in VERDICT_DIR,
+# so a failing step never stops the others. signoff then prints one verdict
+# line per step and fails if any step failed or left no verdict. With
+# make -j, the own checks run beside the sign-off runs, which run one level
+# at a time, and the top's IR check waits for the top's sign-off power report.
 LAYOUT_CHECKS := check-utilization check-vt check-clock-tree check-flat-timing check-power \
                  check-reset check-scan
 
-.PHONY: signoff signoff-layout-checks $(addprefix signoff-,$(LEVELS))
-signoff: signoff-calella_rmc signoff-layout-checks
-	$(MAKE) check-ir-top
+SIGNOFF_INPUTS := rmc_slice-final calella_rmc-final $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
+SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS)) $(LAYOUT_CHECKS) check-ir-top
+VERDICT_DIR    := build/verdicts
+VERDICTS        = $(addprefix verdict-,$(SIGNOFF_STEPS))
+
+# make -n runs each step's make to list its commands, but writes no verdict.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: signoff $(VERDICTS) $(addprefix signoff-,$(LEVELS))
+signoff: $(VERDICTS)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  verdict=$$(cat $(VERDICT_DIR)/$$step 2>/dev/null); \
+	  [ "$$verdict" = PASS ] || { failed=1; [ "$$verdict" = FAIL ] || verdict="FAIL (no verdict)"; }; \
+	  echo "VERDICT $$step $$verdict"; \
+	done; \
+	exit $$failed
+
+# A step's make takes the layouts and feed points as they were built (-o).
+# Building them again would rewrite the slice's views while other steps read
+# them.
+$(VERDICTS): verdict-%:
+	@rm -f $(VERDICT_DIR)/$*
+	@if $(MAKE) $* $(addprefix -o ,$(SIGNOFF_INPUTS)); then verdict=PASS; else verdict=FAIL; fi; \
+	  $(if $(DRY_RUN),:,mkdir -p $(VERDICT_DIR) && echo $$verdict > $(VERDICT_DIR)/$*)
+
+# Step order. The slice's run needs only the slice's layout, so it goes
+# beside the top's layout.
+verdict-signoff-rmc_slice: rmc_slice-final
+$(filter-out verdict-signoff-rmc_slice,$(VERDICTS)): $(SIGNOFF_INPUTS)
+verdict-signoff-calella_rmc: verdict-signoff-rmc_slice
+verdict-check-ir-top: verdict-signoff-calella_rmc
 
 # Under make -j, the top's view step waits for the slice's layout, so that
 # one make alone runs the slice's stages.
 slice-views: | rmc_slice-final
-
-signoff-layout-checks: rmc_slice-final calella_rmc-final
-	$(MAKE) $(LAYOUT_CHECKS)
 
 # The slice's run reads the committed feed points beside the top's layout;
 # the top's run waits until both files match the routed top.
 signoff-rmc_slice: rmc_slice-final
 	$(SIGNOFF) run signoff/rmc_slice.toml -j $(SIGNOFF_J)
 
-signoff-calella_rmc: calella_rmc-final sources-current signoff-rmc_slice
+signoff-calella_rmc: calella_rmc-final sources-current
 	$(SIGNOFF) run signoff/calella_rmc.toml -j $(SIGNOFF_J)
 
 # ----------------------------------------------------------------------------
