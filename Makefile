@@ -190,6 +190,25 @@ signoff-rmc_slice: rmc_slice-final
 signoff-calella_rmc: calella_rmc-final sources-current
 	$(SIGNOFF) run signoff/calella_rmc.toml -j $(SIGNOFF_J)
 
+# The summary must fail when one step fails, and still print both verdicts.
+VERDICT_CASE = $(CASE_OUT)/verdicts
+
+.PHONY: signoff-verdict-case case-step-pass case-step-fail
+case-step-pass:
+	true
+
+case-step-fail:
+	false
+
+signoff-verdict-case:
+	rm -rf $(VERDICT_CASE)
+	mkdir -p $(VERDICT_CASE); \
+	  $(MAKE) signoff SIGNOFF_INPUTS= SIGNOFF_STEPS="case-step-pass case-step-fail" VERDICT_DIR=$(VERDICT_CASE) \
+	  > $(VERDICT_CASE)/signoff.log 2>&1; echo $$? > $(VERDICT_CASE)/signoff.status
+	[ "$$(cat $(VERDICT_CASE)/signoff.status)" != 0 ] || { echo "signoff passed with a failing step"; exit 1; }
+	grep -x 'VERDICT case-step-pass PASS' $(VERDICT_CASE)/signoff.log
+	grep -x 'VERDICT case-step-fail FAIL' $(VERDICT_CASE)/signoff.log
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
