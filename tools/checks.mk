@@ -51,6 +51,7 @@ FLAT_INPUTS = TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
 # top has no utilization target: its aspect and channels hold it.
 SLICE_UTILIZATION = 61 63
 MAX_SLVT_PCT      = 35
+MIN_LATENCY_PS    = 530
 MAX_LATENCY_PS    = 650
 MAX_SKEW_PS       = 120
 MAX_IDLE_PCT      = 15
@@ -60,7 +61,7 @@ MIN_ANNOTATED_PCT = 95
 # to the first cells must use lower layers, and they count against it.
 MIN_TRUNK_PCT     = 90
 
-CLOCK_LIMITS = MAX_LATENCY_PS=$(MAX_LATENCY_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) \
+CLOCK_LIMITS = MIN_LATENCY_PS=$(MIN_LATENCY_PS) MAX_LATENCY_PS=$(MAX_LATENCY_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) \
                MIN_TRUNK_SHARE_PCT=$(MIN_TRUNK_PCT) \
                SLICE_TRUNK_LAYERS="M5 M6" TOP_TRUNK_LAYERS="M6 M7"
 POWER_LIMITS = MAX_IDLE_RATIO_PCT=$(MAX_IDLE_PCT) MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT)
@@ -203,6 +204,11 @@ CASE_FLAT = TOP_NETLIST=$(CASE_DIR)/flat/calella_rmc.v SLICE_NETLIST=$(CASE_DIR)
             TOP_SPEF=$(CASE_DIR)/flat/calella_rmc.spef SLICE_SPEF=$(CASE_DIR)/flat/rmc_slice.spef \
             CHECK_SDC=$(CASE_DIR)/flat/case.sdc SIGNOFF_MODE=func
 
+# The stand-in's top registers sit one buffer from the clock pin. The other
+# clock limits are opened for the second clock case, so that the lower bound
+# alone must fail it.
+CASE_EARLY_ONLY = MAX_LATENCY_PS=100000 MAX_SKEW_PS=100000 MIN_TRUNK_SHARE_PCT=0
+
 define expect_failure
 	@mkdir -p $(CASE_OUT)
 	@if $(2) > $(CASE_OUT)/$(1).log 2>&1; then echo "$(1): passed its bad input"; exit 1; fi
@@ -220,6 +226,11 @@ check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd check-ir-
 	$(call expect_failure,clock_tree,env $(CASE_FLAT) $(CLOCK_LIMITS) CHECK_CORNER=SS \
 	  SLICE_DEF=$(CASE_DIR)/flat/rmc_slice.def TOP_DEF=$(CASE_DIR)/flat/calella_rmc.def \
 	  $(TIMER) scripts/clock_tree.tcl)
+	$(call expect_failure,clock_tree_early,env $(CASE_FLAT) $(CLOCK_LIMITS) $(CASE_EARLY_ONLY) CHECK_CORNER=SS \
+	  SLICE_DEF=$(CASE_DIR)/flat/rmc_slice.def TOP_DEF=$(CASE_DIR)/flat/calella_rmc.def \
+	  $(TIMER) scripts/clock_tree.tcl)
+	@grep -Eq '^FAIL clock_tree: insertion delay [0-9.]+ ps below $(MIN_LATENCY_PS) ps at [^ ;]+$$' \
+	  $(CASE_OUT)/clock_tree_early.log || { echo "clock_tree_early: no FAIL line for the lower bound"; exit 1; }
 	$(call expect_failure,flat_timing,env $(CASE_FLAT) CHECK_CORNER=FF $(TIMER) scripts/flat_timing.tcl)
 	$(call expect_failure,power_ratio,env $(CASE_FLAT) $(POWER_LIMITS) CHECK_CORNER=TT \
 	  ACTIVITY_SCOPE=flat_tb/dut IDLE_ACTIVITY=$(CASE_OUT)/power/idle.vcd \
