@@ -6,6 +6,7 @@ set check_name clock_tree
 source [file dirname [info script]]/check_common.tcl
 
 set corner [need_env CHECK_CORNER]
+set min_latency [need_env MIN_LATENCY_PS]
 set max_latency [need_env MAX_LATENCY_PS]
 set max_skew [need_env MAX_SKEW_PS]
 set min_trunk_share [need_env MIN_TRUNK_SHARE_PCT]
@@ -88,11 +89,15 @@ dict for {group count} $counts {
 
 set skew [expr {$latest - $earliest}]
 figure clock_latency_ps [format %.1f $latest]
+figure clock_latency_min_ps [format %.1f $earliest]
 figure clock_skew_ps [format %.1f $skew]
 puts "latest  register [format %7.1f $latest] ps  $latest_pin"
 puts "earliest register [format %7.1f $earliest] ps  $earliest_pin"
 if {$latest > $max_latency} {
   lappend failures [format "insertion delay %.1f ps above %s ps" $latest $max_latency]
+}
+if {$earliest < $min_latency} {
+  lappend failures [format "insertion delay %.1f ps below %s ps at %s" $earliest $min_latency $earliest_pin]
 }
 if {$skew > $max_skew} {
   lappend failures [format "skew %.1f ps above %s ps" $skew $max_skew]
@@ -334,4 +339,4 @@ foreach {level def names layers} [list \
 if {[llength $failures] > 0} {
   fail [join $failures "; "]
 }
-puts "PASS $check_name: latency [format %.1f $latest] ps, skew [format %.1f $skew] ps, trunks on their layers"
+puts "PASS $check_name: latency [format %.1f $earliest] to [format %.1f $latest] ps, skew [format %.1f $skew] ps, trunks on their layers"
