@@ -217,7 +217,7 @@ define expect_failure
 endef
 
 .PHONY: check-cases
-check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd check-ir-inputs
+check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd check-ir-inputs signoff-verdict-case
 	$(call expect_failure,utilization,env CHECK_LEVEL=rmc_slice LEVEL_DEF=$(CASE_DIR)/layout/dense_slvt.def \
 	  MIN_UTILIZATION_PCT=$(word 1,$(SLICE_UTILIZATION)) MAX_UTILIZATION_PCT=$(word 2,$(SLICE_UTILIZATION)) \
 	  $(LAYOUT_READER) scripts/utilization.tcl)
