@@ -159,10 +159,76 @@ module calella_rmc
   );
 
   // ---------------------------------------------------------------------------
+  // Slice trunk gates
+  // ---------------------------------------------------------------------------
+  // Each slice's clock trunk has a gate of its own at the spine branch. The
+  // gate is open through the core reset and the slice's clear, on the edge
+  // that captures an issue (the issue register is its enable) and for
+  // SLICE_HOLD edges after it, which outlast the slice's pipeline from the
+  // issue to its last output. test_enable opens every gate. A closed slice
+  // holds no event in flight, so its outputs are idle and stay so, and an
+  // issue never reaches it.
+  localparam int SLICE_HOLD = 12;
+
+  logic [SLICES-1:0]      slice_clk;
+  logic [SLICES-1:0]      slice_open;
+  logic [SLICES-1:0][3:0] slice_hold;
+
+  for (genvar i = 0; i < SLICES; i++) begin : g_slice_gate
+    always_ff @(posedge clk) begin
+      if (!core_reset_n)
+        slice_hold[i] <= '0;
+      else if (sl_evt_valid[i])
+        slice_hold[i] <= 4'(SLICE_HOLD);
+      else if (slice_hold[i] != 4'd0)
+        slice_hold[i] <= slice_hold[i] - 1'b1;
+    end
+
+    assign slice_open[i] = !core_reset_n || !sl_evt_ready[i] || sl_evt_valid[i] || (slice_hold[i] != 4'd0);
+
+    rmc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slice_open[i]),
+      .test_enable (test_enable),
+      .gclk        (slice_clk[i])
+    );
+
+    // No issue reaches a slice while its gate is closed, and a closed slice
+    // has no result on its way out: every valid output is low and no output
+    // changes until the gate opens again. The bench's runs check these and,
+    // below, that the slice's own pipeline is empty whenever its gate is
+    // closed.
+    issue_opens_slice: assert property (@(posedge clk) disable iff (!core_reset_n)
+      sl_evt_valid[i] |-> slice_open[i]);
+    closed_slice_idle: assert property (@(posedge clk) disable iff (!core_reset_n)
+      !slice_open[i] |-> !(sl_crd_valid[i] || sl_crd_stat_valid[i] || sl_crd_read_valid[i]
+                           || sl_rtx_valid[i] || sl_tmr_valid[i]));
+    closed_slice_still: assert property (@(posedge clk) disable iff (!core_reset_n)
+      !slice_open[i] && $past(!slice_open[i])
+      |-> $stable({sl_evt_ready[i], sl_crd_data[i], sl_crd_status[i], sl_crd_read_data[i], sl_rtx_data[i],
+                   sl_tmr_op[i], sl_tmr_group[i], sl_tmr_psn[i], sl_tmr_retry[i], sl_tmr_done[i]}));
+  end
+
+`ifndef SYNTHESIS
+  // Simulation of the RTL reads each slice's busy flag, which holds from an
+  // issue's capture to its last stage and through the clear. The gate must
+  // pass every edge on which it is set. Synthesis and the equivalence proof
+  // see the slice as a black box, so this check is left out there.
+  logic [SLICES-1:0] slice_busy;
+
+  assign slice_busy = {u_slice3.busy, u_slice2.busy, u_slice1.busy, u_slice0.busy};
+
+  for (genvar i = 0; i < SLICES; i++) begin : g_slice_busy
+    busy_slice_open: assert property (@(posedge clk) disable iff (!core_reset_n)
+      slice_busy[i] |-> slice_open[i]);
+  end
+`endif
+
+  // ---------------------------------------------------------------------------
   // Slices
   // ---------------------------------------------------------------------------
   rmc_slice u_slice0 (
-    .clk               (clk),
+    .clk               (slice_clk[0]),
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -192,7 +258,7 @@ module calella_rmc
   );
 
   rmc_slice u_slice1 (
-    .clk               (clk),
+    .clk               (slice_clk[1]),
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -222,7 +288,7 @@ module calella_rmc
   );
 
   rmc_slice u_slice2 (
-    .clk               (clk),
+    .clk               (slice_clk[2]),
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -252,7 +318,7 @@ module calella_rmc
   );
 
   rmc_slice u_slice3 (
-    .clk               (clk),
+    .clk               (slice_clk[3]),
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -304,17 +370,48 @@ module calella_rmc
   assign active = (active_count != 5'd0);
 
   // ---------------------------------------------------------------------------
+  // Output units' root gate
+  // ---------------------------------------------------------------------------
+  // The credit merge, the retransmit queues and the retransmit output are
+  // quiet together, so their whole clock, their own gates included, hangs on
+  // one gate at the spine branch. Each unit's gate register runs on this
+  // clock and holds the root gate open as long as it holds its own gate open.
+  // A closed unit can only be woken by active, which opens the root gate for
+  // the edge on which the units' gate registers load it. Between those, each
+  // unit's gate register would only load its own low value again, so no
+  // register of the group misses an edge that changes it.
+  logic              output_clk;
+  logic              output_open;
+  logic [SLICES-1:0] queue_open;
+  logic              merge_open;
+  logic              rtx_open;
+
+  assign output_open = !core_reset_n || active || merge_open || rtx_open || (|queue_open);
+
+  rmc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_open),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
+  // Slice results reach the output units only while the root gate is open
+  output_closed_no_result: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !output_open |-> !(|sl_crd_valid) && !(|sl_rtx_valid));
+
+  // ---------------------------------------------------------------------------
   // Credit merge
   // ---------------------------------------------------------------------------
   rmc_credit_merge u_credit_merge (
-    .clk         (clk),
+    .clk         (output_clk),
     .rst_n       (core_reset_n),
     .test_enable (test_enable),
     .active      (active),
     .slice_valid (sl_crd_valid),
     .slice_data  (sl_crd_data),
     .crd_valid   (crd_valid),
-    .crd_data    (crd_data)
+    .crd_data    (crd_data),
+    .gate_open   (merge_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -335,7 +432,7 @@ module calella_rmc
     end
 
     rmc_rtx_queue u_queue (
-      .clk             (clk),
+      .clk             (output_clk),
       .rst_n           (core_reset_n),
       .test_enable     (test_enable),
       .active          (active),
@@ -346,12 +443,13 @@ module calella_rmc
       .head_valid      (queue_valid[i]),
       .next_head_valid (queue_next_valid[i]),
       .head            (queue_head[i]),
-      .used            (queue_used[i])
+      .used            (queue_used[i]),
+      .gate_open       (queue_open[i])
     );
   end
 
   rmc_rtx_output u_rtx_output (
-    .clk         (clk),
+    .clk         (output_clk),
     .rst_n       (core_reset_n),
     .test_enable (test_enable),
     .active      (active),
@@ -361,7 +459,8 @@ module calella_rmc
     .queue_pop   (queue_pop),
     .rtx_valid   (rtx_valid),
     .rtx_data    (rtx_data),
-    .rtx_ready   (rtx_ready)
+    .rtx_ready   (rtx_ready),
+    .gate_open   (rtx_open)
   );
 
   // ---------------------------------------------------------------------------

@@ -12,7 +12,8 @@ module rmc_credit_merge
   input  logic [SLICES-1:0]            slice_valid,
   input  logic [SLICES-1:0][63:0]      slice_data,
   output logic                         crd_valid,
-  output logic [63:0]                  crd_data
+  output logic [63:0]                  crd_data,
+  output logic                         gate_open
 );
 
   localparam int DEPTH = 4;
@@ -22,7 +23,6 @@ module rmc_credit_merge
   logic [SLICES-1:0]       next_valid;
   logic [SLICES-1:0]       grant;
   logic [63:0]             granted_data;
-  logic                    gate_open;
   logic                    gated_clk;
 
   // ---------------------------------------------------------------------------
@@ -31,7 +31,8 @@ module rmc_credit_merge
   // The gate opens while the slices hold issues that will return a credit and
   // stays open until every queue and the output register have drained. Its
   // enable is a register of its own, because the gate sits near the clock
-  // root and sees the clock early.
+  // root and sees the clock early. clk is the output units' root-gated
+  // clock, and gate_open also holds that root gate open.
   always_ff @(posedge clk) begin
     if (!rst_n)
       gate_open <= 1'b1;

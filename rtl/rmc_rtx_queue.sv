@@ -14,7 +14,8 @@ module rmc_rtx_queue (
   output logic        head_valid,
   output logic        next_head_valid,
   output logic [63:0] head,
-  output logic [8:0]  used
+  output logic [8:0]  used,
+  output logic        gate_open
 );
 
   localparam int OUTPUT_DEPTH = 2;
@@ -30,7 +31,6 @@ module rmc_rtx_queue (
   logic [63:0] sram_rdata;
   logic [1:0]  output_count;
   logic        output_full;
-  logic        gate_open;
   logic        gated_clk;
 
   // ---------------------------------------------------------------------------
@@ -38,6 +38,8 @@ module rmc_rtx_queue (
   // ---------------------------------------------------------------------------
   // Open while a request may still come from the slice and until the queue
   // is empty, from a register so that the enable is early at the gate.
+  // clk is the output units' root-gated clock, and gate_open also holds that
+  // root gate open.
   always_ff @(posedge clk) begin
     if (!rst_n)
       gate_open <= 1'b1;
