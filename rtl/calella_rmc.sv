@@ -174,8 +174,10 @@ module calella_rmc
   logic [SLICES-1:0]      slice_open;
   logic [SLICES-1:0][3:0] slice_hold;
 
+  // A hold count runs behind its own slice's gate: while the gate is closed
+  // the count is zero and no issue comes, so it would only load zero again.
   for (genvar i = 0; i < SLICES; i++) begin : g_slice_gate
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slice_clk[i]) begin
       if (!core_reset_n)
         slice_hold[i] <= '0;
       else if (sl_evt_valid[i])
@@ -352,13 +354,15 @@ module calella_rmc
   // ---------------------------------------------------------------------------
   // Every issue to a slice holds the output units' gates open for long enough
   // that its results, eight cycles later, find the gates open. The units keep
-  // their own gates open after that until they have drained.
+  // their own gates open after that until they have drained. The count runs
+  // behind the output units' root gate, which any issue opens.
   localparam int ACTIVE_CYCLES = 16;
 
   logic [4:0] active_count;
   logic       active;
+  logic       output_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (!core_reset_n)
       active_count <= '0;
     else if (|sl_evt_valid)
@@ -377,16 +381,16 @@ module calella_rmc
   // one gate at the spine branch. Each unit's gate register runs on this
   // clock and holds the root gate open as long as it holds its own gate open.
   // A closed unit can only be woken by active, which opens the root gate for
-  // the edge on which the units' gate registers load it. Between those, each
-  // unit's gate register would only load its own low value again, so no
-  // register of the group misses an edge that changes it.
-  logic              output_clk;
+  // the edge on which the units' gate registers load it, and active by an
+  // issue, which opens it for the edge on which the count loads. Between
+  // those, each register of the group would only load its own value again,
+  // so none misses an edge that changes it.
   logic              output_open;
   logic [SLICES-1:0] queue_open;
   logic              merge_open;
   logic              rtx_open;
 
-  assign output_open = !core_reset_n || active || merge_open || rtx_open || (|queue_open);
+  assign output_open = !core_reset_n || (|sl_evt_valid) || active || merge_open || rtx_open || (|queue_open);
 
   rmc_clock_gate u_output_gate (
     .clk         (clk),
@@ -394,6 +398,13 @@ module calella_rmc
     .test_enable (test_enable),
     .gclk        (output_clk)
   );
+
+  // The retransmit queues read the slot phase only on edges that the root
+  // gate passes, so their copy of it is held low while the gate is closed,
+  // and the wire to them no longer toggles in every cycle while idle.
+  logic output_phase;
+
+  assign output_phase = phase && output_open;
 
   // Slice results reach the output units only while the root gate is open
   output_closed_no_result: assert property (@(posedge clk) disable iff (!core_reset_n)
@@ -436,7 +447,7 @@ module calella_rmc
       .rst_n           (core_reset_n),
       .test_enable     (test_enable),
       .active          (active),
-      .write_phase     (phase),
+      .write_phase     (output_phase),
       .push            (sl_rtx_valid[i]),
       .push_data       (request),
       .pop             (queue_pop[i]),

@@ -68,7 +68,28 @@ module rmc_ring_regs
       status_count = status_count + 3'(valid[i] && bits[i][position]);
   endfunction
 
-  always_ff @(posedge clk) begin
+  // The source registers and the counter gate's enable load only a pulse of
+  // a counted source or their own non-zero values, so they sit behind a gate
+  // of their own that opens with any source and stays open while the counter
+  // gate is open. When it is closed, every source and every source register
+  // is low, so no edge that it holds back would change them.
+  logic sources;
+  logic source_open;
+  logic source_clk;
+  logic counter_open;
+  logic counter_clk;
+
+  assign sources     = event_accepted || credit_sent || retransmit_valid || expiry_nominated || (|stat_valid);
+  assign source_open = !rst_n || sources || counter_open;
+
+  rmc_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (source_open),
+    .test_enable (test_enable),
+    .gclk        (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     if (!rst_n) begin
       count_event      <= 1'b0;
       count_credit     <= 1'b0;
@@ -92,21 +113,19 @@ module rmc_ring_regs
   // registered beside it finds the gate open on the next edge, and it stays
   // open one edge more while the counters settle their carry registers.
   // rtx_valid stands for a sent request, because rtx_ready arrives too late
-  // for the enable.
-  logic counter_open;
-  logic counter_clk;
-
-  always_ff @(posedge clk) begin
+  // for the enable. The counter gate hangs behind the source gate, which is
+  // open whenever counter_open is set.
+  always_ff @(posedge source_clk) begin
     if (!rst_n)
       counter_open <= 1'b1;
     else
-      counter_open <= event_accepted || credit_sent || retransmit_valid || expiry_nominated || (|stat_valid)
+      counter_open <= sources
                       || count_event || count_credit || count_retransmit || count_expiry
                       || (count_dropped != 3'd0) || (count_refused != 3'd0) || (count_ignored != 3'd0);
   end
 
   rmc_clock_gate u_counter_gate (
-    .clk         (clk),
+    .clk         (source_clk),
     .enable      (counter_open),
     .test_enable (test_enable),
     .gclk        (counter_clk)
