@@ -376,9 +376,12 @@ module calella_rmc
   // ---------------------------------------------------------------------------
   // Output units' root gate
   // ---------------------------------------------------------------------------
-  // The credit merge, the retransmit queues and the retransmit output are
-  // quiet together, so their whole clock, their own gates included, hangs on
-  // one gate at the spine branch. Each unit's gate register runs on this
+  // The credit merge and the retransmit queues are quiet together, so their
+  // whole clock, their own gates included, hangs on one gate at the spine
+  // branch. The retransmit output keeps its own gate on the free clock: its
+  // registers take rtx_ready from the port with a zero hold budget, and
+  // behind a second gate level their clock came 65 ps after the mean arrival
+  // at FF, a hold miss at that port. Each unit's gate register runs on this
   // clock and holds the root gate open as long as it holds its own gate open.
   // A closed unit can only be woken by active, which opens the root gate for
   // the edge on which the units' gate registers load it, and active by an
@@ -388,9 +391,8 @@ module calella_rmc
   logic              output_open;
   logic [SLICES-1:0] queue_open;
   logic              merge_open;
-  logic              rtx_open;
 
-  assign output_open = !core_reset_n || (|sl_evt_valid) || active || merge_open || rtx_open || (|queue_open);
+  assign output_open = !core_reset_n || (|sl_evt_valid) || active || merge_open || (|queue_open);
 
   rmc_clock_gate u_output_gate (
     .clk         (clk),
@@ -460,7 +462,7 @@ module calella_rmc
   end
 
   rmc_rtx_output u_rtx_output (
-    .clk         (output_clk),
+    .clk         (clk),
     .rst_n       (core_reset_n),
     .test_enable (test_enable),
     .active      (active),
@@ -470,8 +472,7 @@ module calella_rmc
     .queue_pop   (queue_pop),
     .rtx_valid   (rtx_valid),
     .rtx_data    (rtx_data),
-    .rtx_ready   (rtx_ready),
-    .gate_open   (rtx_open)
+    .rtx_ready   (rtx_ready)
   );
 
   // ---------------------------------------------------------------------------

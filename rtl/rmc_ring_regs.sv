@@ -113,8 +113,9 @@ module rmc_ring_regs
   // registered beside it finds the gate open on the next edge, and it stays
   // open one edge more while the counters settle their carry registers.
   // rtx_valid stands for a sent request, because rtx_ready arrives too late
-  // for the enable. The counter gate hangs behind the source gate, which is
-  // open whenever counter_open is set.
+  // for the enable. The counter gate stays on the free clock: behind the
+  // source gate, the scan inputs of the counters' first flops came late
+  // against the scan_in budget.
   always_ff @(posedge source_clk) begin
     if (!rst_n)
       counter_open <= 1'b1;
@@ -125,7 +126,7 @@ module rmc_ring_regs
   end
 
   rmc_clock_gate u_counter_gate (
-    .clk         (source_clk),
+    .clk         (clk),
     .enable      (counter_open),
     .test_enable (test_enable),
     .gclk        (counter_clk)

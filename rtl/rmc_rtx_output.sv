@@ -15,8 +15,7 @@ module rmc_rtx_output
   output logic [SLICES-1:0]       queue_pop,
   output logic                    rtx_valid,
   output logic [63:0]             rtx_data,
-  input  logic                    rtx_ready,
-  output logic                    gate_open
+  input  logic                    rtx_ready
 );
 
   logic              picked;
@@ -25,15 +24,14 @@ module rmc_rtx_output
   logic              output_free;
   logic [SLICES-1:0] grant;
   logic [63:0]       granted_data;
+  logic              gate_open;
   logic              gated_clk;
 
   // ---------------------------------------------------------------------------
   // Clock gate
   // ---------------------------------------------------------------------------
   // Open while requests are due or queued and until the output has drained,
-  // from a register so that the enable is early at the gate. clk is the
-  // output units' root-gated clock, and gate_open also holds that root gate
-  // open.
+  // from a register so that the enable is early at the gate.
   always_ff @(posedge clk) begin
     if (!rst_n)
       gate_open <= 1'b1;
