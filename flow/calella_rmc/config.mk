@@ -53,7 +53,10 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/top_pdn.tcl
 export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/io_registers.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_pre_place.tcl
+# Scripts that the hooks above source, so that a change to them redoes the stage
+export PLACE_HOOK_FILES      = $(FLOW_SCRIPTS)/io_registers.tcl $(FLOW_SCRIPTS)/top_root_gates.tcl
+export ROOT_GATE_CELL        = ICGx8DC_ASAP7_75t_R
 export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/fence_port_cells.tcl
 
 # ------------------------------------------------------------------------------
@@ -83,9 +86,21 @@ export PLACE_DENSITY        = 0.40
 # from spending skew on timing.
 export CTS_ARGS                = -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -max_skew 80
 export SRAM_CLOCK_BUFFER       = BUFx12_ASAP7_75t_SL
+
+# The root gates at the spine branch left the slices' earliest registers at
+# 512 ps of insertion, against the 530 ps lower bound. A buffer at the root
+# moves every register up alike, about 40 ps at SS; two put the latest at
+# 657 ps.
+export CLOCK_ROOT_PORT         = clk
+export CLOCK_ROOT_TRIM         = BUFx4_ASAP7_75t_R
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export POST_CTS_TCL            = $(FLOW_SCRIPTS)/cts_finish.tcl
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_HOOK_FILES          = $(FLOW_SCRIPTS)/root_trim.tcl $(FLOW_SCRIPTS)/cts_finish.tcl $(FLOW_SCRIPTS)/port_hold.tcl
+export PORT_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
+# Hold slack that port paths keep after the tree: the later repair and power
+# recovery took up to 18 ps of it again
+export PORT_HOLD_MARGIN        = 35
 export HOLD_SLACK_MARGIN       = 15
 
 # Flat timing across the levels put the rtx_ready port 6 ps worse than the
