@@ -331,3 +331,56 @@ a bench case then confirmed. Each one is fixed.
        an acknowledge; the next request waits for its own execution.
      - ``+test=ring_reset`` (case ``withdrawn_request``), assertion
        ``no_answer_when_withdrawn``
+
+5. Review of release 1.0
+========================
+
+The review of release 1.0 raised the findings below. Each is fixed in
+release 1.1 or stays open with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The flat clock insertion of release 1.0 ran from 487.4 to 531.2 ps,
+       while section 13 puts every register from 530 to 650 ps, and the
+       README's table marked it met against 650 ps alone.
+     - serious
+     - The flat clock check holds the lower bound too (``MIN_LATENCY_PS``)
+       and fails on an input below it. The root gates of release 1.1 and a
+       buffer at the trunk's root bring the insertion into the window.
+     - ``make check-clock-tree``; failure case ``clock_tree_early`` in
+       ``make check-cases``
+   * - 2
+     - The README named release 1.0 by a tag that the repository does not
+       hold.
+     - minor
+     - Each release is named by its design commit and its documents
+       commit, with its verdict lines, in the README's release history.
+     - README, section 1
+   * - 3
+     - The pending row for the top's idle power counted three attempts,
+       but the second corrected the idle run and lowered no power; gating
+       near the clock root, which the requirements' known risks name, had
+       not been tried.
+     - serious
+     - Release 1.1 gates each slice's trunk and the output units at the
+       spine branch and moves the gates' enable registers off the free
+       clock (``runs/16_root_gates.rst``). The pending row lists the
+       attempts as they were.
+     - ``make check-power``; RTL assertions ``issue_opens_slice``,
+       ``closed_slice_idle``, ``closed_slice_still``,
+       ``busy_slice_open`` and ``output_closed_no_result`` in every bench
+       run
+   * - 4
+     - ``make signoff`` let a failing own check skip the top's IR check.
+     - serious
+     - Every step runs to its own verdict and the target fails at the end
+       if any step failed.
+     - ``make signoff-verdict-case`` in ``make check-cases``

@@ -769,9 +769,60 @@ behind a gate that is open during reset and the clear, within the same
 16-cycle window and while any of its own state is pending. The event input
 register is gated by the accept itself, the retransmit reservation counts
 while an issue is in flight, and the ring request sequence from a seen
-request until it is back in IDLE. While the block is idle, only the walker's
-read side, the admission and pseudo-event flags, the counter sources and the
-ring node take every clock edge in the top.
+request until it is back in IDLE.
+
+The top moves its gating towards the clock root as well. Where the trunk
+branches in the middle of the spine stand five root gates, fixed there by the
+layout flow: one on each slice's clock trunk and one for the output units.
+
+* A slice's trunk gate is open while the core reset is asserted and until the
+  slice reports ``sl_evt_ready`` after its clear, on the edge that captures an
+  issue to that slice (the issue register is its enable) and for 12 edges
+  after it, which outlast the slice's pipeline from the issue to its last
+  output (section 5.2). ``scan_en`` or ``test_mode`` opens it. The slice's own
+  root gate and its registers sit behind it, so an idle slice takes no clock
+  edge at all.
+* The output units' root gate feeds the credit merge and the four
+  retransmit queues, their own gates included, and the 16-cycle active
+  count. It is open during reset, on the edge after any issue, while
+  ``active`` is set and while either unit holds its own gate open. Each
+  unit's gate register runs behind the root gate, since while the root gate
+  is closed it would only load its own low value again. The queues' copy of
+  the slot phase is held low while the gate is closed. The retransmit
+  output keeps its own gate on the free clock: its registers take
+  ``rtx_ready`` from the port with a zero hold budget, and behind a second
+  gate level their clock came too late for it.
+* Each slice's hold count runs behind that slice's own gate, and the ring
+  counter sources with the counter gate's enable behind a source gate that
+  any counted source opens.
+
+RTL assertions in ``calella_rmc`` check that no issue reaches a slice whose
+gate is closed, that a closed slice has no valid output, no output that
+changes and no busy pipeline stage, and that no slice result arrives while
+the output units' gate is closed. Every run of the bench exercises them.
+
+While the block is idle, only the registers below take every clock edge in
+the top, each for the reason given, beside the gates' own clock pins.
+Placement puts them around the spine's middle, beside the walker and its
+SRAM, so that the branch that runs on every edge stays short; only the
+retransmit output's gate and its enable register and one ring gate stand
+further east, beside the registers that they feed.
+
+=================================  ============================================
+Registers                          Reason for every edge
+=================================  ============================================
+walker read side: walk pointer,    the walker reads one timer entry in every
+lap count, read and check stages,  slot, idle or not (section 4.1), and its
+claim counts, nomination flag      read and check stages follow each read
+slot phase                         toggles in every cycle and orders every slot
+evt_ready, issue and pseudo-event  an event or a pseudo-event may be accepted
+flags, room flags, turn and wait   in any slot, from a port or from a ring
+count                              request or an expiry
+retransmit output's gate enable    a queue head may appear in any cycle
+core reset synchronizer, core      they release and report the core reset
+ready flag
+ring request synchronizer          a ring request may arrive in any cycle
+=================================  ============================================
 
 12. Floorplan
 =============
@@ -868,6 +919,19 @@ e764982    issue register fields of the      the idle power report of the slice
            the reservation counts and the    and 0.96 mW of clock tree to
            ring request sequence             registers on the free clock that
                                              idle leaves unchanged
+b57bb46    a gate on each slice's clock      the top's idle power of 21.24 %
+           trunk and a root gate for the     (release 1.0) left 0.71 mW in the
+           output units at the spine         free clock tree along the spine
+           branch                            and 0.17 mW in the trunk to the
+                                             slices
+cfa522b    hold counts, active count and     the power report of the first root
+           counter sources behind gates;     gate layout gave 0.474 mW to the
+           the queues' phase copy held low   free clock tree, 35 of whose sinks
+           while their gate is closed        were these registers
+a96699e    retransmit output and counter     flat hold at FF missed by 16.8 ps
+           gate back on the free clock       from ``rtx_ready``, and the
+                                             counters' scan inputs came late
+                                             against the scan_in budget
 =========  ================================  ===================================
 
 12.3 Layers and pins
@@ -926,6 +990,15 @@ slice clock pin to every slice register     300 to 400 ps      100 ps
 top clock pin to every top register         530 to 650 ps
 all registers                               530 to 650 ps      120 ps
 ==========================================  =================  ===========
+
+At the top the trunk meets the root gates of section 11 at the spine's
+middle: each slice's trunk gate stands 50 um out along the spine towards its
+slice's pin, so the gated part of each slice trunk runs about 60 um more to
+the pin, and the output units' gate stands at the middle. The gates are the
+kit's ICGx8DC, sized for the trunk load under the 60 ps transition limit on
+M6 and M7. One buffer between the clock pin and the tree's root buffer sets
+the whole tree about 40 ps later at SS, which keeps the earliest register
+above 530 ps.
 
 Inside the slice the root gate sits on the M5 and M6 trunk near the clock pin,
 and the trunk runs to the first branch in the centre band. Transitions on the

@@ -105,7 +105,7 @@ export HOLD_SLACK_MARGIN       = 15
 
 # Flat timing across the levels put the rtx_ready port 6 ps worse than the
 # flow's own report, where the mean clock arrival takes in the slices.
-export SETUP_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN      = 30
 
 # ------------------------------------------------------------------------------
 # Routing
