@@ -211,11 +211,13 @@ module calella_rmc
                    sl_tmr_op[i], sl_tmr_group[i], sl_tmr_psn[i], sl_tmr_retry[i], sl_tmr_done[i]}));
   end
 
-`ifndef SYNTHESIS
-  // Simulation of the RTL reads each slice's busy flag, which holds from an
+`ifdef RMC_SLICE_RTL_CHECKS
+  // The project's own bench runs, which simulate the slice's RTL, define
+  // RMC_SLICE_RTL_CHECKS and read each slice's busy flag, which holds from an
   // issue's capture to its last stage and through the clear. The gate must
-  // pass every edge on which it is set. Synthesis and the equivalence proof
-  // see the slice as a black box, so this check is left out there.
+  // pass every edge on which it is set. Synthesis, the equivalence proof and
+  // any run that puts a netlist in the slice's place leave it out, since the
+  // flag is not a port of the slice.
   logic [SLICES-1:0] slice_busy;
 
   assign slice_busy = {u_slice3.busy, u_slice2.busy, u_slice1.busy, u_slice0.busy};
