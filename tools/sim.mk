@@ -41,7 +41,7 @@ $(SIM_DIR)/calella_rmc_tb.f: design.json $(SIM_MACROS)
 SIM_VERILATOR := $(SIM_DIR)/verilator/Vcalella_rmc_tb
 
 $(SIM_VERILATOR): $(SIM_DIR)/calella_rmc_tb.f $(SIM_FILES)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) +define+RMC_SLICE_RTL_CHECKS \
 	  --top-module calella_rmc_tb -Mdir $(SIM_DIR)/verilator -f $(SIM_DIR)/calella_rmc_tb.f \
 	  > $(SIM_DIR)/verilator.log 2>&1 || { grep -m 20 '%Error' $(SIM_DIR)/verilator.log; exit 1; }
 
@@ -71,7 +71,7 @@ sim-all: $(SIM_VERILATOR)
 # ----------------------------------------------------------------------------
 
 sim-poppy: $(SIM_DIR)/calella_rmc_tb.f
-	poppy sim -f $(SIM_DIR)/calella_rmc_tb.f --top calella_rmc_tb --seed $(SIM_SEED) \
+	poppy sim -f $(SIM_DIR)/calella_rmc_tb.f --top calella_rmc_tb --seed $(SIM_SEED) +define+RMC_SLICE_RTL_CHECKS \
 	  --timescale 1ns/1ps +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) \
 	  | tee $(SIM_DIR)/poppy_$(TEST).log
 	@grep -v '^- ' $(SIM_DIR)/poppy_$(TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
