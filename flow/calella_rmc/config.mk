@@ -96,7 +96,8 @@ export CLOCK_ROOT_TRIM         = BUFx4_ASAP7_75t_R
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
-export CTS_HOOK_FILES          = $(FLOW_SCRIPTS)/root_trim.tcl $(FLOW_SCRIPTS)/cts_finish.tcl $(FLOW_SCRIPTS)/port_hold.tcl
+export CTS_HOOK_FILES          = $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/root_trim.tcl \
+                                 $(FLOW_SCRIPTS)/cts_finish.tcl $(FLOW_SCRIPTS)/port_hold.tcl
 export PORT_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
 # Hold slack that port paths keep after the tree: the later repair and power
 # recovery took up to 18 ps of it again
