@@ -105,8 +105,10 @@ export PORT_HOLD_MARGIN        = 35
 export HOLD_SLACK_MARGIN       = 15
 
 # Flat timing across the levels put the rtx_ready port 6 ps worse than the
-# flow's own report, where the mean clock arrival takes in the slices.
-export SETUP_SLACK_MARGIN      = 30
+# flow's own report, where the mean clock arrival takes in the slices. With
+# the input port buffers kept from repair, 20 and 30 ps left a slice's
+# scan_out path or a port's hold short; 35 ps closed every path.
+export SETUP_SLACK_MARGIN      = 35
 
 # ------------------------------------------------------------------------------
 # Routing
