@@ -376,8 +376,8 @@ release 1.1 or stays open with its figure.
        attempts as they were.
      - ``make check-power``; RTL assertions ``issue_opens_slice``,
        ``closed_slice_idle``, ``closed_slice_still``,
-       ``busy_slice_open`` and ``output_closed_no_result`` in every bench
-       run
+       ``output_closed_no_result`` in every bench run, and
+       ``busy_slice_open`` in the project's own bench runs
    * - 4
      - ``make signoff`` let a failing own check skip the top's IR check.
      - serious

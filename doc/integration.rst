@@ -16,8 +16,8 @@ place, clock, power, test and time it.
 The block is not signed off. The slice passed the sign-off command's full
 run, and the top passed every check of it but its IR drop, which is open as
 a fault of the command (section 9). All figures below come from the release
-run of release 1.0 (commit 61e2da6, layouts s09 of the slice and t19 of the
-top) unless a section names another run. Figures that rest on the
+run of release 1.1 (design commit bc8000e, layouts s09 of the slice and the
+top's release layout) unless a section names another run. Figures that rest on the
 typical-only SRAM models are estimates.
 
 2. Outline, Pins and Layers
@@ -89,30 +89,43 @@ on M4 at y = 215.82 um and is asynchronous to ``clk``. The core tree of the
 top runs on M6 and M7 to the four slice clock pins, and each slice's trunk
 runs on M5 and M6 from its pin to its first branch.
 
+The core tree's trunk runs from the clock pin along the channel between the
+slice rows to the spine's middle, where the top's root gates stand: one
+gate on each slice's clock trunk, 50 um out along the spine towards the
+slice's pin, and one for the credit merge and the retransmit queues. A
+slice's gate is closed whenever that slice has no event in flight, so while
+the block is idle its four slices and their trunks take no clock edge, and
+of the top's tree only the trunk, the branch to the registers that need
+every edge (specification, section 11) and the gates' own clock pins run.
+For the chip's tree this means two things: the block's clock pin sees a
+load that does not change with the gates, since the gates stand behind the
+trunk, and the block's clock current falls by the gated part when idle
+(section 6.3). One buffer between the clock pin and the tree's root buffer
+sets the whole tree about 40 ps later at SS. ``scan_en`` or ``test_mode``
+opens every gate.
+
 The chip must balance the block's registers against its neighbors on the
 same root. The budget and the measured figures from the top clock pin are
 given below. The measured ones come from the project's flat clock check in
-the release run over every register of the top and the four slices, in the
-functional mode at SS aged with the extracted parasitics of both levels.
+the release run of 1.1 over every register of the top and the four slices,
+in the functional mode at SS aged with the extracted parasitics of both
+levels.
 
 ======================================  ==================  ==============
 Figure                                  Budget              Measured
 ======================================  ==================  ==============
-insertion delay, every register         530 to 650 ps       487.4 to
-                                                            531.2 ps
-skew over every register                120 ps              43.8 ps
-clock pin to each slice clock pin       230 to 250 ps
-slice clock pin to slice registers      300 to 400 ps
-trunk on its layers, top / slice        M6-M7 / M5-M6       99.5 % / 96.6 %
+insertion delay, every register         530 to 650 ps       550.6 to
+                                                            612.4 ps
+skew over every register                120 ps              61.8 ps
+trunk on its layers, top / slice        M6-M7 / M5-M6       98.3 % / 96.6 %
 ======================================  ==================  ==============
 
-Most registers lie below the budget's window, which the latest reaches at
-531.2 ps. A chip root that is balanced to 650 ps therefore sees the block's
-registers 119 to 163 ps early, more than the 120 ps of skew at the worst, so
-the chip must balance to the measured insertion or delay the block's clock
-pin by about 100 ps. The timing views carry
-the insertion at each corner (section 8.3). ``ring_clk`` has no insertion
-target.
+Every register lies inside the window, so a chip root balanced to the
+window's middle (590 ps) sees the block's registers within 43 ps of it. The
+slices' registers come earliest and the top's latest: the port budgets count
+from the mean arrival, which the slices' registers set. The timing views
+carry the insertion at each corner (section 8.3). ``ring_clk`` has no
+insertion target.
 
 4. Resets
 =========
@@ -235,6 +248,24 @@ fakeram_256x128     72       2.5 mW      180 mW
 fakeram_256x64      4        1.5 mW      6 mW
 fakeram7_2048x39    1        2 mW        2 mW
 ==================  =======  ==========  ==========
+
+The idle-to-full cell power from the project's power check in the release
+run of 1.1, at TT with the activity of the bench's idle and workload runs,
+is given below, with release 1.0 for comparison. The block figure sums the
+top and its four slices.
+
+=================  ==================  ==================  ==================
+Level              Idle                Full                Ratio (1.0)
+=================  ==================  ==================  ==================
+top                1.141 mW            6.935 mW            16.45 % (21.24 %)
+each slice         0.147 to 0.156 mW   2.302 to 2.372 mW   6.38 to 6.57 %
+                                                           (8.93 to 9.11 %)
+whole block        1.748 mW            16.327 mW           10.71 % (14.18 %)
+=================  ==================  ==================  ==================
+
+While idle, the slices' trunk gates hold each slice's whole clock, so a
+slice draws little beyond leakage, and the top's clock tree runs only on its
+free branch.
 
 The top's analysis gives each slice 84.4 mW, the slice's own figure for its
 18 SRAMs and its cells at TT under the bench's sustained workload (84.31 mW
@@ -398,8 +429,8 @@ Item                        Figure                                 Run
 top IR drop, sign-off       4.67 % VSS, 4.22 % VDD against 1.5 %.  release run, top
 command                     A fault of the command, with the own   sign-off
                             check at 1.136 % standing in
-idle-to-full cell power     top 21.24 % against 15 %, after three  release run,
-at the top                  attempts; the slice meets it (9.11 %)  make check-power
+idle-to-full cell power     top 16.45 % against 15 %, after four   release run,
+at the top                  attempts; the slice meets it (6.57 %)  make check-power
 global routing overflow     1 track on 1 gcell edge in the         layout s09
 at the slice                slice's band, with no violation after
                             detailed routing
@@ -411,8 +442,6 @@ DRC coverage                the kit's deck on a sample of each     release run
 timing views                delay arcs without derates, and the    section 8.3
                             exceptions with -through or -to left
                             out
-clock insertion             487.4 to 531.2 ps, mostly below the    release run,
-                            planned window of 530 to 650 ps        flat clock check
 unused cells                8 tie-low cells at the top whose nets  release views,
                             have no load                           section 8.4
 ==========================  =====================================  ==================

@@ -797,9 +797,12 @@ layout flow: one on each slice's clock trunk and one for the output units.
   any counted source opens.
 
 RTL assertions in ``calella_rmc`` check that no issue reaches a slice whose
-gate is closed, that a closed slice has no valid output, no output that
-changes and no busy pipeline stage, and that no slice result arrives while
-the output units' gate is closed. Every run of the bench exercises them.
+gate is closed, that a closed slice has no valid output and no output that
+changes, and that no slice result arrives while the output units' gate is
+closed; every run of the bench exercises them. A fifth, which reads each
+slice's ``busy`` flag through the hierarchy and finds it never set on an
+edge that the gate holds back, runs where the slice is simulated as RTL:
+the project's own bench runs define ``RMC_SLICE_RTL_CHECKS`` for it.
 
 While the block is idle, only the registers below take every clock edge in
 the top, each for the reason given, beside the gates' own clock pins.

@@ -144,8 +144,9 @@ The assertions in ``calella_rmc`` are ``issue_opens_slice`` (no issue
 reaches a closed slice), ``closed_slice_idle`` (a closed slice has no valid
 output), ``closed_slice_still`` (no output of a closed slice changes),
 ``busy_slice_open`` (the slice's own ``busy`` flag, read through the
-hierarchy in simulation of the RTL only, is never set on an edge that the
-gate holds back) and ``output_closed_no_result`` (no slice result arrives
+hierarchy where the slice is simulated as RTL, is never set on an edge that
+the gate holds back; since b9abb21 only in the project's own bench runs,
+which define ``RMC_SLICE_RTL_CHECKS``) and ``output_closed_no_result`` (no slice result arrives
 while the output units' gate is closed). All twelve bench runs passed in
 Verilator on each RTL commit, and the idle, workload, loss, core_reset,
 retransmit and ring runs in the four-state simulator on cfa522b with no
@@ -162,7 +163,44 @@ slice and the workload run failed:
 The equivalence proof of L9's routed top against the RTL of a96699e gave
 EQUIVALENT.
 
-6. Not run
+6. After L10
+============
+
+A release run started on commit dc84e0c was stopped when CI on the same
+commit found that the sign-off command's slice mutants, which put a netlist
+in the slice's place, could not build the bench around the hierarchical
+read of the slices' ``busy`` flags; commits 94bf5e9 and b9abb21 confine that
+read to the project's own bench runs. The release run on b9abb21 (L10's
+layout configuration) passed the slice's sign-off and failed the top's
+``electrical`` check:
+
+.. code-block:: text
+
+   FAIL  electrical   20 of 21 items passed, 378 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rtx_ready
+
+The port's buffer was still there after the tree; timing repair after
+global routing removed it, with a hold buffer the tree stage had put in
+front of it, to win setup on ``rtx_ready``'s paths. L10's own checks had not
+looked for it. The run was stopped, and commit 2018c8a marks each input
+port's buffer do-not-touch after the tree. The top then ended as below in
+the flow, with the slice of the same run; only the setup margin differs.
+
+==============  ====================  ======================================
+Setup margin    Flow: setup / hold    Note
+==============  ====================  ======================================
+20 ps           +9.54 / 1 miss        rtx_ready behind a hold buffer
+25 ps           +3.35 / met           rtx_ready behind a hold buffer
+30 ps           -14.11 / met          u_slice0 to scan_out[2]; the release
+                                      run on 2018c8a, stopped here
+35 ps           +20.92 / met          rtx_ready behind its own buffer
+==============  ====================  ======================================
+
+At 35 ps the sign-off command's ``electrical`` and ``slack`` checks passed
+on that layout (21 of 21 and 70 of 70 items), and commit bc8000e is the
+release's design commit (``runs/17_release_1_1.rst``).
+
+7. Not run
 ==========
 
 The sign-off command, the power check and the four remaining flat scenes

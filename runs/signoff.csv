@@ -5,19 +5,19 @@ calella_rmc,bench_idle_end_ns,17033.9
 calella_rmc,bench_idle_start_ns,6540
 calella_rmc,bench_workload_end_ns,41365.2
 calella_rmc,bench_workload_start_ns,27702.1
-calella_rmc,cell_area_um2,3528.64
+calella_rmc,cell_area_um2,3487.89
 calella_rmc,core_area_um2,242488
 calella_rmc,die_area_um2,244038
-calella_rmc,excepted_endpoints,4520
+calella_rmc,excepted_endpoints,4768
 calella_rmc,exceptions,13
-calella_rmc,hold_slack_ns,0.013277
+calella_rmc,hold_slack_ns,0.001737
 calella_rmc,max_delays_ns,35.124
 calella_rmc,period_ns,0.854
-calella_rmc,power_mw,371.544
-calella_rmc,setup_slack_ns,0.015917
-calella_rmc,synth_cells,14175
-calella_rmc,timed_endpoints,36100
-calella_rmc,wire_length_um,392457
+calella_rmc,power_mw,371.636
+calella_rmc,setup_slack_ns,0.025994
+calella_rmc,synth_cells,14146
+calella_rmc,timed_endpoints,36252
+calella_rmc,wire_length_um,393991
 rmc_slice,bench_credit_latency_cycles,11
 rmc_slice,bench_cycles_per_event,2
 rmc_slice,bench_idle_end_ns,17033.9
