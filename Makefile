@@ -158,7 +158,7 @@ signoff: $(VERDICTS)
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  verdict=$$(cat $(VERDICT_DIR)/$$step 2>/dev/null); \
-	  [ "$$verdict" = PASS ] || { failed=1; [ "$$verdict" = FAIL ] || verdict="FAIL (no verdict)"; }; \
+	  [ "$$verdict" = PASS ] || { failed=1; case "$$verdict" in FAIL|OPEN) ;; *) verdict="FAIL (no verdict)" ;; esac; }; \
 	  echo "VERDICT $$step $$verdict"; \
 	done; \
 	exit $$failed
@@ -166,9 +166,12 @@ signoff: $(VERDICTS)
 # A step's make takes the layouts and feed points as they were built (-o).
 # Building them again would rewrite the slice's views while other steps read
 # them.
+# A sign-off step that ends OPEN leaves OPEN in STEP.word: the level is not
+# signed off, so the step fails and its verdict reads OPEN.
 $(VERDICTS): verdict-%:
-	@rm -f $(VERDICT_DIR)/$*
+	@rm -f $(VERDICT_DIR)/$* $(VERDICT_DIR)/$*.word
 	@if $(MAKE) $* $(addprefix -o ,$(SIGNOFF_INPUTS)); then verdict=PASS; else verdict=FAIL; fi; \
+	  [ $$verdict = PASS ] || [ ! -s $(VERDICT_DIR)/$*.word ] || verdict=$$(cat $(VERDICT_DIR)/$*.word); \
 	  $(if $(DRY_RUN),:,mkdir -p $(VERDICT_DIR) && echo $$verdict > $(VERDICT_DIR)/$*)
 
 # Step order. The slice's run needs only the slice's layout, so it goes
@@ -184,30 +187,44 @@ slice-views: | rmc_slice-final
 
 # The slice's run reads the committed feed points beside the top's layout;
 # the top's run waits until both files match the routed top.
+# The sign-off command ends OPEN with success. Only its PASS signs a level
+# off, so a step passes only on the verdict of the run's report.
+signoff_verdict = verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	  build/signoff/$(1)/report.json) || { echo "no verdict in build/signoff/$(1)/report.json"; exit 1; }; \
+	  mkdir -p $(VERDICT_DIR); echo $$verdict > $(VERDICT_DIR)/signoff-$(1).word; \
+	  [ "$$verdict" = PASS ] || { echo "$(1): sign-off verdict $$verdict, not signed off"; exit 1; }
+
 signoff-rmc_slice: rmc_slice-final
 	$(SIGNOFF) run signoff/rmc_slice.toml -j $(SIGNOFF_J)
+	@$(call signoff_verdict,rmc_slice)
 
 signoff-calella_rmc: calella_rmc-final sources-current
 	$(SIGNOFF) run signoff/calella_rmc.toml -j $(SIGNOFF_J)
+	@$(call signoff_verdict,calella_rmc)
 
 # The summary must fail when one step fails, and still print both verdicts.
 VERDICT_CASE = $(CASE_OUT)/verdicts
 
-.PHONY: signoff-verdict-case case-step-pass case-step-fail
+.PHONY: signoff-verdict-case case-step-pass case-step-fail case-step-open
 case-step-pass:
 	true
 
 case-step-fail:
 	false
 
+# Stands in for a sign-off run that ends OPEN.
+case-step-open:
+	mkdir -p $(VERDICT_DIR); echo OPEN > $(VERDICT_DIR)/case-step-open.word; false
+
 signoff-verdict-case:
 	rm -rf $(VERDICT_CASE)
 	mkdir -p $(VERDICT_CASE); \
-	  $(MAKE) signoff SIGNOFF_INPUTS= SIGNOFF_STEPS="case-step-pass case-step-fail" VERDICT_DIR=$(VERDICT_CASE) \
+	  $(MAKE) signoff SIGNOFF_INPUTS= SIGNOFF_STEPS="case-step-pass case-step-fail case-step-open" VERDICT_DIR=$(VERDICT_CASE) \
 	  > $(VERDICT_CASE)/signoff.log 2>&1; echo $$? > $(VERDICT_CASE)/signoff.status
 	[ "$$(cat $(VERDICT_CASE)/signoff.status)" != 0 ] || { echo "signoff passed with a failing step"; exit 1; }
 	grep -x 'VERDICT case-step-pass PASS' $(VERDICT_CASE)/signoff.log
 	grep -x 'VERDICT case-step-fail FAIL' $(VERDICT_CASE)/signoff.log
+	grep -x 'VERDICT case-step-open OPEN' $(VERDICT_CASE)/signoff.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -382,5 +382,7 @@ release 1.1 or stays open with its figure.
      - ``make signoff`` let a failing own check skip the top's IR check.
      - serious
      - Every step runs to its own verdict and the target fails at the end
-       if any step failed.
+       if any step failed. Since release 1.1's design commit, a sign-off
+       step that ends OPEN also fails and reads OPEN, since an open level
+       is not signed off.
      - ``make signoff-verdict-case`` in ``make check-cases``
