@@ -16,7 +16,8 @@ place, clock, power, test and time it.
 The block is not signed off. The slice passed the sign-off command's full
 run, and the top passed every check of it but its IR drop, which is open as
 a fault of the command (section 9). All figures below come from the release
-run of release 1.1 (design commit bc8000e, layouts s09 of the slice and the
+run of release 1.1 (design commit 94db710, ``runs/18_release_1_1_final.rst``;
+layouts s09 of the slice and the
 top's release layout) unless a section names another run. Figures that rest on the
 typical-only SRAM models are estimates.
 
@@ -268,8 +269,8 @@ slice draws little beyond leakage, and the top's clock tree runs only on its
 free branch.
 
 The top's analysis gives each slice 84.4 mW, the slice's own figure for its
-18 SRAMs and its cells at TT under the bench's sustained workload (84.31 mW
-in the release run). The whole block draws 371.5 mW at TT under the same
+18 SRAMs and its cells at TT under the bench's sustained workload (84.29 mW
+in the release run). The whole block draws 371.64 mW at TT under the same
 workload (release run, top sign-off). These figures rest on the SRAM estimates and are estimates too.
 
 7. Port Timing
@@ -298,9 +299,16 @@ In the functional modes the scan ports carry no data and are timed like the
 events. ``rst_n`` and ``ring_rst_n`` are bounded to two core periods and one
 ring period from the pin and have no hold check. ``test_mode`` and
 ``scan_en`` are static. The top's sign-off timing met every mode and corner,
-with +15.9 ps of setup slack at SS aged and +13.3 ps of hold slack at FF
-(release run). Flat timing over both levels left +13.8 ps of setup and
-+12.0 ps of hold (release run).
+with +26.0 ps of setup slack at SS aged and +1.7 ps of hold slack at FF
+aged (release run). Flat timing over both levels left +16.4 ps of setup and
++7.9 ps of hold (release run).
+
+The worst hold path runs from ``rtx_ready`` to the retransmit output's
+valid register, with +1.7 ps at FF aged when the port is driven by
+BUFx2_ASAP7_75t_R as above. With an ideal edge at the port, as in the
+sessions that write the timing views, the same path reads -1.6 ps. The chip
+must drive ``rtx_ready`` through a cell no faster than BUFx2_ASAP7_75t_R,
+or add hold delay on its side of the port.
 
 8. Hand-off Views
 =================
@@ -395,24 +403,25 @@ view's table. The top's paths run through its tree into the slices'.
 =========  ==============  ==============
 Corner     Top (ps)        Slice (ps)
 =========  ==============  ==============
-SS         315 to 508      130 to 271
-TT         248 to 396      101 to 208
-FF         210 to 334      85 to 176
+SS         371 to 559      130 to 271
+TT         286 to 430      101 to 208
+FF         238 to 358      85 to 176
 =========  ==============  ==============
 
 8.4 What was run
 ----------------
 
 ``make views`` ran on the release build after ``make signoff`` and wrote
-every file of section 8.2 for both levels, 13 a level, in 1 minute 44
-seconds (``runs/15_release.rst`` lists them with their sizes). OpenSTA then
-read the top's netlist, SPEF and func SDC with the slice's ``ss_aged`` view
-and the kit's SS cells, linked them without an error and reported
-+15.4 ps of setup slack at SS, against +15.9 ps in the top's sign-off run.
-The SPEF left 34 drivers without parasitics, each an output that drives
-nothing: the unused carry outputs of 10 full adders, 8 tie-low cells whose
-nets have no load, and bits 9 and 10 of each slice's credit and retransmit
-data. The 8 tie-low cells serve no function and are listed in section 9. The top's sign-off run compares the
+every file of section 8.2 for both levels, 13 a level
+(``runs/18_release_1_1_final.rst``, section 7). ``scripts/views_timing.tcl``
+then read the top's netlist, SPEF and func SDC with the slice's Liberty
+view and the kit's cells of the same corner, linked them without an error
+and reported +23.9 ps of setup slack with the ``ss_aged`` view and +7.4 ps
+of hold slack with the ``ff_aged`` view, against +26.0 ps and +1.7 ps in
+the top's sign-off run. The SPEF left 32 drivers without parasitics, each
+an output that drives nothing: the unused carry outputs of 8 full adders,
+8 tie-low cells whose nets have no load, and bits 9 and 10 of each slice's
+credit and retransmit data. The 8 tie-low cells serve no function and are listed in section 9. The top's sign-off run compares the
 slice's LEF, Liberty and netlist that it reads with the slice's own run in
 its check ``levels``; the hand-off copies are written from the same final
 databases.
@@ -434,9 +443,11 @@ at the top                  attempts; the slice meets it (6.57 %)  make check-po
 global routing overflow     1 track on 1 gcell edge in the         layout s09
 at the slice                slice's band, with no violation after
                             detailed routing
-surviving mutants           slice 2 of 20 in control, top 2 of 30  release run,
+surviving mutants           slice 1 of 20 in control, top 2 of 30  release run,
                             and 4 of 20 in control; two are        sign-off mutants
                             missing tests
+hold at ``rtx_ready``       +1.7 ps at FF aged with the specified  release run,
+                            driver, -1.6 ps with an ideal edge     section 7
 DRC coverage                the kit's deck on a sample of each     release run
                             die's 10 um windows
 timing views                delay arcs without derates, and the    section 8.3

@@ -20,7 +20,8 @@ release run on the same commit was cut off by a machine stop before the
 top's verdict; its layouts gave the same clock figures. The excerpts of the sign-off
 reports of both levels are ``runs/excerpts/release_rmc_slice.txt`` and
 ``runs/excerpts/release_calella_rmc.txt``, written by
-``scripts/release_excerpts.py`` from this run's build and log. The layouts
+``scripts/release_excerpts.py`` from this run's build and log, as committed
+in b6a5767; run 18 has since written them anew from the final run. The layouts
 are s09 of the slice, unchanged since release 1.0, and the top's layout of
 ``runs/16_root_gates.rst`` at a 35 ps setup margin.
 
