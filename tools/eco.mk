@@ -1,0 +1,77 @@
+# ==============================================================================
+# eco.mk : metal-only ECO of the top on its routed database
+# ==============================================================================
+
+# The base's RTL, scripts and database stay as they are. The ECO starts from
+# the base's 6_final.odb, writes its own 6_1_fill.odb, and the flow's final
+# report and GDS merge run on it as the variant "eco".
+ECO_LEVEL    = calella_rmc_eco
+ECO_WORK     = $(PROJECT_ROOT)/build/$(ECO_LEVEL)
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/calella_rmc/eco
+ECO_CORES   ?= 8
+
+# Hold slack of every input path with an ideal edge, hold uncertainty in.
+# The specification asks 5 ps; 3 ps more covers the ECO's own timing against
+# sign-off's.
+ECO_HOLD_TARGET ?= 8
+
+ECO_SCRIPTS = $(PROJECT_ROOT)/flow/scripts/eco_input_hold.tcl \
+              $(PROJECT_ROOT)/flow/scripts/eco_timing.tcl \
+              $(PROJECT_ROOT)/flow/scripts/eco_spares.tcl \
+              $(PROJECT_ROOT)/flow/scripts/route_layers.tcl \
+              $(PROJECT_ROOT)/flow/scripts/route_adjust.tcl
+
+ECO_FAST_LIBS = $(FF_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(rmc_slice_RESULTS)/rmc_slice_fast.lib
+
+# Everything the ECO stage reads, by content
+ECO_INPUTS = $(calella_rmc_RESULTS)/6_final.odb $(calella_rmc_RESULTS)/6_final.sdc $(ECO_SCRIPTS) \
+             $(calella_rmc_SDC) $(ECO_FAST_LIBS)
+
+ECO_ENV = ECO_START_ODB=$(calella_rmc_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+          ECO_LIBS="$(ECO_FAST_LIBS)" ECO_SDC=$(calella_rmc_SDC) ECO_WORK=$(ECO_WORK)/work \
+          ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+          PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
+          MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 MAX_CLK_ROUTING_LAYER=M7 \
+          LONG_NET_LAYERS=M4-M7 LONG_NET_SPAN=40
+
+# The flow's final report and GDS merge on the ECO's database
+ECO_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) -f Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/calella_rmc/config.mk \
+  WORK_HOME=$(ECO_WORK) \
+  FLOW_VARIANT=eco \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(ECO_CORES) \
+  SYNTH_NETLIST_FILES=$(calella_rmc_NETLIST) \
+  SDC_FILE=$(calella_rmc_SDC) \
+  DONT_USE_CELLS='$(PNR_DONT_USE)'
+
+# ------------------------------------------------------------------------------
+# Stage
+# ------------------------------------------------------------------------------
+# Redone only when the content of an input differs from the last run's
+.PHONY: $(ECO_LEVEL)-route $(ECO_LEVEL)-finish $(ECO_LEVEL)-final
+$(ECO_LEVEL)-route: calella_rmc-finish
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/work $(ECO_WORK)/logs
+	cat $(ECO_INPUTS) | sha1sum > $(ECO_WORK)/inputs.sha1.new
+	echo "$(ECO_HOLD_TARGET) $(ECO_CORES)" | sha1sum >> $(ECO_WORK)/inputs.sha1.new
+	if cmp -s $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1 && [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  echo "eco: inputs unchanged"; \
+	else \
+	  rm -f $(ECO_WORK)/inputs.sha1 $(ECO_RESULTS)/6_*; \
+	  cp $(calella_rmc_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  env $(ECO_ENV) timeout 3600 $(PNR_EXE) -threads $(ECO_CORES) -exit -no_init \
+	    $(PROJECT_ROOT)/flow/scripts/eco_input_hold.tcl > $(ECO_WORK)/logs/eco_input_hold.log 2>&1 \
+	    || { grep -E '^(eco|\[ERROR)' $(ECO_WORK)/logs/eco_input_hold.log | tail -n 20; exit 1; }; \
+	  mv $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1; \
+	fi
+	grep -E '^eco' $(ECO_WORK)/logs/eco_input_hold.log | tail -n 40
+
+$(ECO_LEVEL)-finish: $(ECO_LEVEL)-route
+	[ -f $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb ] || \
+	  { $(ECO_FLOW) do-6_report && $(ECO_FLOW) do-gds; }
+
+# Files that sign-off reads
+$(ECO_LEVEL)-final: $(ECO_LEVEL)-finish
+	cp $(ECO_RESULTS)/6_final.def $(ECO_WORK)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/final.gds
