@@ -20,6 +20,7 @@ all: bench synth
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/eq.mk
 include tools/checks.mk
 include model/model.mk
@@ -54,10 +55,11 @@ $(addprefix function-,$(LEVELS)): function-%:
 # ----------------------------------------------------------------------------
 # Layout of both levels, early constraint check and floorplan targets
 # ----------------------------------------------------------------------------
-.PHONY: layout slice top
+.PHONY: layout slice top eco
 slice: rmc_slice-final
 top: calella_rmc-final
-layout: slice top
+eco: calella_rmc_eco-final
+layout: slice top eco
 
 .PHONY: early $(addprefix early-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
@@ -77,6 +79,15 @@ $(addprefix flow-gate-,$(LEVELS)): flow-gate-%: %-final
 	  --finish build/$*/reports/asap7/$*/base/6_finish.rpt \
 	  --drc build/$*/reports/asap7/$*/base/5_route_drc.rpt \
 	  --def build/$*/final.def --lefs "$($*_LEFS)"
+
+# The ECO's router report is that of its last round
+.PHONY: flow-gate-calella_rmc_eco
+flow-gate: flow-gate-calella_rmc_eco
+flow-gate-calella_rmc_eco: calella_rmc_eco-final
+	python3 scripts/flow_gate.py --level calella_rmc_eco --pending signoff/pending \
+	  --finish build/calella_rmc_eco/reports/asap7/calella_rmc/eco/6_finish.rpt \
+	  --drc build/calella_rmc_eco/work/eco_route_drc.rpt \
+	  --def build/calella_rmc_eco/final.def --lefs "$(calella_rmc_LEFS)"
 
 # The gate must fail on a layout with a bad figure of each kind
 GATE_CASE := tests/cases/flow_gate
@@ -103,9 +114,11 @@ views: views-calella_rmc
 views-rmc_slice: rmc_slice-final
 	$(MAKE) -f tools/pnr.mk rmc_slice-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR)
 
-# The top's timing views read the slice's, so both levels are written
-views-calella_rmc: rmc_slice-final calella_rmc-final
-	$(MAKE) -f tools/pnr.mk calella_rmc-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR)
+# The top's timing views read the slice's, so both levels are written. The
+# top's views are those of its ECO layout.
+views-calella_rmc: rmc_slice-final calella_rmc_eco-final
+	$(MAKE) -f tools/pnr.mk calella_rmc-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR) \
+	  HANDOFF_FROM_calella_rmc=$(ECO_RESULTS)
 
 # ----------------------------------------------------------------------------
 # Supply feed points of both levels, from the top's grid
@@ -143,10 +156,11 @@ sources-current: $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
 # make -j, the own checks run beside the sign-off runs, which run one level
 # at a time, and the top's IR check waits for the top's sign-off power report.
 LAYOUT_CHECKS := check-utilization check-vt check-clock-tree check-flat-timing check-power \
-                 check-reset check-scan
+                 check-reset check-scan check-flat-timing-eco
 
-SIGNOFF_INPUTS := rmc_slice-final calella_rmc-final $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
-SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS)) $(LAYOUT_CHECKS) check-ir-top
+SIGNOFF_INPUTS := rmc_slice-final calella_rmc-final calella_rmc_eco-final \
+                  $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
+SIGNOFF_STEPS  := $(addprefix signoff-,$(LEVELS) calella_rmc_eco) $(LAYOUT_CHECKS) check-ir-top check-ir-eco
 VERDICT_DIR    := build/verdicts
 VERDICTS        = $(addprefix verdict-,$(SIGNOFF_STEPS))
 
@@ -179,7 +193,9 @@ $(VERDICTS): verdict-%:
 verdict-signoff-rmc_slice: rmc_slice-final
 $(filter-out verdict-signoff-rmc_slice,$(VERDICTS)): $(SIGNOFF_INPUTS)
 verdict-signoff-calella_rmc: verdict-signoff-rmc_slice
+verdict-signoff-calella_rmc_eco: verdict-signoff-calella_rmc
 verdict-check-ir-top: verdict-signoff-calella_rmc
+verdict-check-ir-eco: verdict-signoff-calella_rmc_eco
 
 # Under make -j, the top's view step waits for the slice's layout, so that
 # one make alone runs the slice's stages.
@@ -201,6 +217,20 @@ signoff-rmc_slice: rmc_slice-final
 signoff-calella_rmc: calella_rmc-final sources-current
 	$(SIGNOFF) run signoff/calella_rmc.toml -j $(SIGNOFF_J)
 	@$(call signoff_verdict,calella_rmc)
+
+signoff-calella_rmc_eco: calella_rmc_eco-final sources-current
+	$(SIGNOFF) run signoff/calella_rmc_eco.toml -j $(SIGNOFF_J)
+	@$(call signoff_verdict,calella_rmc_eco)
+
+# The project's own checks of the ECO layout, in a folder of their own
+ECO_CHECKS = TOP_RESULTS=$(ECO_RESULTS) CHECK_DIR=build/checks/eco
+
+.PHONY: check-flat-timing-eco check-ir-eco
+check-flat-timing-eco: calella_rmc_eco-final
+	$(MAKE) check-flat-timing $(ECO_CHECKS)
+
+check-ir-eco: calella_rmc_eco-final
+	$(MAKE) check-ir-top $(ECO_CHECKS) TOP_POWER_REPORT=build/signoff/calella_rmc_eco/power/instances.tsv
 
 # The summary must fail when one step fails, and still print both verdicts.
 VERDICT_CASE = $(CASE_OUT)/verdicts
@@ -227,8 +257,15 @@ signoff-verdict-case:
 	grep -x 'VERDICT case-step-open OPEN' $(VERDICT_CASE)/signoff.log
 
 # ----------------------------------------------------------------------------
+# Equivalence of the ECO's netlist with the RTL
+# ----------------------------------------------------------------------------
+.PHONY: equivalence-eco
+equivalence-eco: calella_rmc_eco-final
+	$(MAKE) equivalence-calella_rmc EQ_DIR=build/equivalence/eco EQ_NETLIST=$(ECO_RESULTS)/6_final.v
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: docs flow-gate-case function early floorplan-check flow-gate equivalence
+ci: docs flow-gate-case function early floorplan-check flow-gate equivalence equivalence-eco
 	@echo "CI PASS"
