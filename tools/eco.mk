@@ -11,26 +11,29 @@ ECO_RESULTS  = $(ECO_WORK)/results/asap7/calella_rmc/eco
 ECO_CORES   ?= 8
 
 # Hold slack of every input path with an ideal edge, hold uncertainty in.
-# The specification asks 5 ps; 3 ps more covers the ECO's own timing against
-# sign-off's.
+# The specification asks 5 ps. Every path must reach the minimum, and a path
+# under the target takes a spare where its setup slack allows.
 ECO_HOLD_TARGET ?= 8
+ECO_HOLD_MIN    ?= 6
 
 ECO_SCRIPTS = $(PROJECT_ROOT)/flow/scripts/eco_input_hold.tcl \
+              $(PROJECT_ROOT)/flow/scripts/eco_report.tcl \
               $(PROJECT_ROOT)/flow/scripts/eco_timing.tcl \
               $(PROJECT_ROOT)/flow/scripts/eco_spares.tcl \
               $(PROJECT_ROOT)/flow/scripts/route_layers.tcl \
               $(PROJECT_ROOT)/flow/scripts/route_adjust.tcl
 
-ECO_FAST_LIBS = $(FF_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(rmc_slice_RESULTS)/rmc_slice_fast.lib
+ECO_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+ECO_FAST_LIBS  = $(FF_LIBS) $(ECO_MACRO_LIBS) $(rmc_slice_RESULTS)/rmc_slice_fast.lib
+ECO_SLOW_LIBS  = $(SS_LIBS) $(ECO_MACRO_LIBS) $(rmc_slice_RESULTS)/rmc_slice_slow.lib
 
 # Everything the ECO stage reads, by content
 ECO_INPUTS = $(calella_rmc_RESULTS)/6_final.odb $(calella_rmc_RESULTS)/6_final.sdc $(ECO_SCRIPTS) \
-             $(calella_rmc_SDC) $(ECO_FAST_LIBS)
+             $(calella_rmc_SDC) $(ECO_FAST_LIBS) $(ECO_SLOW_LIBS)
 
 ECO_ENV = ECO_START_ODB=$(calella_rmc_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-          ECO_LIBS="$(ECO_FAST_LIBS)" ECO_SDC=$(calella_rmc_SDC) ECO_WORK=$(ECO_WORK)/work \
-          ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+          ECO_SDC=$(calella_rmc_SDC) ECO_WORK=$(ECO_WORK)/work ECO_SETUP_FILE=$(ECO_WORK)/work/setup_ss.txt \
+          ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_HOLD_MIN=$(ECO_HOLD_MIN) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
           PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
           MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 MAX_CLK_ROUTING_LAYER=M7 \
           LONG_NET_LAYERS=M4-M7 LONG_NET_SPAN=40
@@ -46,6 +49,14 @@ ECO_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) -f Makefile \
   SDC_FILE=$(calella_rmc_SDC) \
   DONT_USE_CELLS='$(PNR_DONT_USE)'
 
+# One timing session: log name, corner, 1 for an ideal input edge, database
+define eco_session
+	env $(ECO_ENV) ECO_LIBS="$(if $(filter SS,$(2)),$(ECO_SLOW_LIBS),$(ECO_FAST_LIBS))" \
+	  ECO_CORNER=$(2) ECO_IDEAL=$(3) ECO_REPORT_ODB=$(4) \
+	  timeout 1800 $(PNR_EXE) -threads $(ECO_CORES) -exit -no_init $(PROJECT_ROOT)/flow/scripts/$(5) \
+	  > $(ECO_WORK)/logs/$(1).log 2>&1 || { grep -E '^(eco|\[ERROR|Error)' $(ECO_WORK)/logs/$(1).log | tail -n 20; exit 1; }
+endef
+
 # ------------------------------------------------------------------------------
 # Stage
 # ------------------------------------------------------------------------------
@@ -54,18 +65,20 @@ ECO_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) -f Makefile \
 $(ECO_LEVEL)-route: calella_rmc-finish
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/work $(ECO_WORK)/logs
 	cat $(ECO_INPUTS) | sha1sum > $(ECO_WORK)/inputs.sha1.new
-	echo "$(ECO_HOLD_TARGET) $(ECO_CORES)" | sha1sum >> $(ECO_WORK)/inputs.sha1.new
+	echo "$(ECO_HOLD_TARGET) $(ECO_HOLD_MIN) $(ECO_CORES)" | sha1sum >> $(ECO_WORK)/inputs.sha1.new
 	if cmp -s $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1 && [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  echo "eco: inputs unchanged"; \
 	else \
 	  rm -f $(ECO_WORK)/inputs.sha1 $(ECO_RESULTS)/6_*; \
-	  cp $(calella_rmc_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	  env $(ECO_ENV) timeout 3600 $(PNR_EXE) -threads $(ECO_CORES) -exit -no_init \
-	    $(PROJECT_ROOT)/flow/scripts/eco_input_hold.tcl > $(ECO_WORK)/logs/eco_input_hold.log 2>&1 \
-	    || { grep -E '^(eco|\[ERROR)' $(ECO_WORK)/logs/eco_input_hold.log | tail -n 20; exit 1; }; \
+	  cp $(calella_rmc_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(call eco_session,base_setup_ss,SS,0,$(calella_rmc_RESULTS)/6_final.odb,eco_report.tcl) && \
+	  $(call eco_session,eco_input_hold,FF,1,,eco_input_hold.tcl) && \
+	  $(call eco_session,eco_setup_ss,SS,0,$(ECO_RESULTS)/6_1_fill.odb,eco_report.tcl) && \
+	  $(call eco_session,eco_hold_ff,FF,0,$(ECO_RESULTS)/6_1_fill.odb,eco_report.tcl) && \
+	  $(call eco_session,eco_hold_ff_ideal,FF,1,$(ECO_RESULTS)/6_1_fill.odb,eco_report.tcl) && \
 	  mv $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1; \
 	fi
-	grep -E '^eco' $(ECO_WORK)/logs/eco_input_hold.log | tail -n 40
+	grep -hE '^eco' $(addprefix $(ECO_WORK)/logs/,$(addsuffix .log,eco_input_hold eco_setup_ss eco_hold_ff eco_hold_ff_ideal))
 
 $(ECO_LEVEL)-finish: $(ECO_LEVEL)-route
 	[ -f $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb ] || \
