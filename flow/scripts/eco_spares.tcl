@@ -2,15 +2,20 @@
 # eco_spares.tcl : find and connect spare cells
 # ==============================================================================
 
-# Delay of each spare that can hold a path, in ps at FF with a light load
-# (the kit's Liberty, smallest table entry), smallest first
+# Each spare that can hold a path, smallest first: its delay at FF with a
+# light load (the kit's Liberty, smallest table entry), and what it may cost
+# a path at SS with its wire. A trial on the top cost an HB1xp67 43 ps at
+# SS in front of a clock gate's enable, 40 um away, for 20 ps of hold at FF.
 set ::eco_delay_cells {
-  HB1xp67_ASAP7_75t_R 12
-  BUFx2_ASAP7_75t_R   13
-  HB2xp67_ASAP7_75t_R 19
-  HB3xp67_ASAP7_75t_R 26
-  HB4xp67_ASAP7_75t_R 34
+  HB1xp67_ASAP7_75t_R 12 45
+  BUFx2_ASAP7_75t_R   13 40
+  HB2xp67_ASAP7_75t_R 19 60
+  HB3xp67_ASAP7_75t_R 26 80
+  HB4xp67_ASAP7_75t_R 34 100
 }
+
+# Setup slack at SS that a delayed path keeps, in ps, for the new wire
+set ::eco_setup_margin 8.0
 
 # Spares farther than this from the endpoint would add more wire than delay
 set ::eco_reach_um 40.0
@@ -44,22 +49,24 @@ proc eco_pin_location { pin_name } {
   return [list $x $y]
 }
 
-# Nearest free spare whose delay covers the need, or the slowest in reach
-proc eco_take_spare { endpoint need } {
+# Nearest free spare whose delay covers the need and leaves setup slack at
+# SS. Returns an empty name where none fits.
+proc eco_take_spare { endpoint need setup } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [eco_pin_location $endpoint] x y
   set reach [expr { $::eco_reach_um * $dbu }]
 
   set wanted ""
-  foreach { master delay } $::eco_delay_cells {
-    if { $delay >= $need + 2 } {
+  foreach { master fast_delay slow_delay } $::eco_delay_cells {
+    if { $fast_delay >= $need + 2 && $slow_delay <= $setup - $::eco_setup_margin } {
       set wanted $master
       break
     }
   }
   if { $wanted eq "" } {
-    set wanted [lindex $::eco_delay_cells end-1]
+    puts "eco: no delay cell fits $endpoint (needs $need ps, setup $setup ps at SS)"
+    return ""
   }
 
   set best ""
