@@ -67,6 +67,13 @@ early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: %-placed
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_J) --early build/$*/placed.def --out $(RUN_DIR)/$*-early
 
+# The ECO places nothing, so its constraints are held on its routed DEF
+.PHONY: early-calella_rmc_eco
+early: early-calella_rmc_eco
+early-calella_rmc_eco: calella_rmc_eco-final
+	$(SIGNOFF) run signoff/calella_rmc_eco.toml -j $(SIGNOFF_J) --early build/calella_rmc_eco/final.def \
+	  --out $(RUN_DIR)/calella_rmc_eco-early
+
 .PHONY: floorplan-check
 floorplan-check: $(addsuffix -check,$(LEVELS))
 
