@@ -108,6 +108,49 @@ views-calella_rmc: rmc_slice-final calella_rmc-final
 	$(MAKE) -f tools/pnr.mk calella_rmc-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR)
 
 # ----------------------------------------------------------------------------
+# Pictures of the final layouts
+# ----------------------------------------------------------------------------
+# Each picture is drawn from the final layouts in build as they stand, and a
+# missing layout stops the target rather than starting a run. A release draws
+# them after its own run and copies them into runs/pictures.
+PICTURE_BUILD  ?= build
+PICTURE_DIR    ?= $(PICTURE_BUILD)/pictures
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_WIDTH  := 800
+PICTURES       := slice.png top.png slice_units.png top_units.png top_clock.png
+
+# M3 over the cell rows, which shows where the logic sits between the SRAMs
+PICTURE_LAYERS := 30/0=1B4F72,1/0=AED6F1
+
+picture_inputs = $(PICTURE_BUILD)/$(1)/final.def $($(1)_LEFS) scripts/picture_common.py
+
+.PHONY: pictures
+pictures: $(addprefix $(PICTURE_DIR)/,$(PICTURES))
+
+$(PICTURE_DIR)/slice.png: $(PICTURE_BUILD)/rmc_slice/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/gds_picture.py $< $@ $(PICTURE_WIDTH) $(PICTURE_LAYERS)
+
+$(PICTURE_DIR)/top.png: $(PICTURE_BUILD)/calella_rmc/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/gds_picture.py $< $@ $(PICTURE_WIDTH) $(PICTURE_LAYERS)
+
+$(PICTURE_DIR)/slice_units.png: $(call picture_inputs,rmc_slice) scripts/unit_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/unit_picture.py --level rmc_slice --def $< \
+	  --lefs "$(rmc_slice_LEFS)" --output $@ --width $(PICTURE_WIDTH)
+
+$(PICTURE_DIR)/top_units.png: $(call picture_inputs,calella_rmc) scripts/unit_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/unit_picture.py --level calella_rmc --def $< \
+	  --lefs "$(calella_rmc_LEFS)" --output $@ --width $(PICTURE_WIDTH)
+
+$(PICTURE_DIR)/top_clock.png: $(call picture_inputs,calella_rmc) scripts/clock_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/clock_picture.py --def $< \
+	  --lefs "$(calella_rmc_LEFS)" --output $@ --width $(PICTURE_WIDTH)
+
+# ----------------------------------------------------------------------------
 # Supply feed points of both levels, from the top's grid
 # ----------------------------------------------------------------------------
 # The sign-off configurations read the committed files. 'make sources' writes
