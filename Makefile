@@ -150,6 +150,34 @@ $(PICTURE_DIR)/top_clock.png: $(call picture_inputs,calella_rmc) scripts/clock_p
 	$(PICTURE_PYTHON) scripts/clock_picture.py --def $< \
 	  --lefs "$(calella_rmc_LEFS)" --output $@ --width $(PICTURE_WIDTH)
 
+# The pictures must refuse a missing layout, a unit without cells, a level
+# whose cells mostly fall in no unit, a root gate off the clock tree and a
+# slice clocked past the root gates.
+PICTURE_CASE     := tests/cases/pictures
+PICTURE_CASE_OUT := build/picture_case
+picture_case_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PICTURE_CASE)/slice_block.lef
+
+# Case name, script and its arguments, and the words that its failure prints
+define picture_case
+	! $(PICTURE_PYTHON) scripts/$(2) --lefs "$(picture_case_lefs)" --output $(PICTURE_CASE_OUT)/$(1).png \
+	  > $(PICTURE_CASE_OUT)/$(1).log 2>&1
+	grep -q "^PICTURE FAIL: .*$(3)" $(PICTURE_CASE_OUT)/$(1).log || { cat $(PICTURE_CASE_OUT)/$(1).log; exit 1; }
+	[ ! -e $(PICTURE_CASE_OUT)/$(1).png ]
+endef
+
+.PHONY: pictures-case
+pictures-case:
+	rm -rf $(PICTURE_CASE_OUT)
+	mkdir -p $(PICTURE_CASE_OUT)
+	$(call picture_case,missing_def,unit_picture.py --level rmc_slice --def $(PICTURE_CASE)/absent.def,missing input)
+	$(call picture_case,empty_unit,unit_picture.py --level rmc_slice --def $(PICTURE_CASE)/empty_unit.def,no cell in unit u_clear)
+	$(call picture_case,stray_cells,unit_picture.py --level rmc_slice --def $(PICTURE_CASE)/stray_cells.def,12 of 21 cells are in no unit)
+	$(call picture_case,off_tree_gate,clock_picture.py --def $(PICTURE_CASE)/off_tree_gate.def,u_output_gate.u_gate is not on the tree)
+	$(call picture_case,ungated_slice,clock_picture.py --def $(PICTURE_CASE)/ungated_slice.def,slice u_slice0 takes the clock from no root gate)
+	! $(MAKE) --no-print-directory pictures PICTURE_BUILD=$(PICTURE_CASE_OUT)/build \
+	  PICTURE_DIR=$(PICTURE_CASE_OUT)/pictures > $(PICTURE_CASE_OUT)/make.log 2>&1
+	grep -q "No rule to make target '$(PICTURE_CASE_OUT)/build/" $(PICTURE_CASE_OUT)/make.log
+
 # ----------------------------------------------------------------------------
 # Supply feed points of both levels, from the top's grid
 # ----------------------------------------------------------------------------
@@ -273,5 +301,5 @@ signoff-verdict-case:
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: docs flow-gate-case function early floorplan-check flow-gate equivalence
+ci: docs flow-gate-case pictures-case function early floorplan-check flow-gate equivalence
 	@echo "CI PASS"
