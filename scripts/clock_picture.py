@@ -86,8 +86,8 @@ def kind(net_name):
     return "free" if above[net_name] is None else "gated"
 
 
-ungated_slices = [name for name, gate in blocks
-                  if masters[design.instances[name].master].name == "rmc_slice" and gate is None]
+slices = {name for name, inst in design.instances.items() if inst.master == "rmc_slice"}
+ungated_slices = sorted(slices - {name for name, gate in blocks if gate is not None})
 if ungated_slices:
     fail(f"slice {ungated_slices[0]} takes the clock from no root gate")
 
