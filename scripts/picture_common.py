@@ -271,9 +271,9 @@ class Picture:
         self.width = width
         self.pixel = round(die.width() * 1.06 / width)
 
-    def layer(self, fill, frame=None, solid=True, line=1):
+    def layer(self, fill, frame=None, line=1):
         index = self.layout.layer(len(self.styles) + 1, 0)
-        self.styles.append((index, fill, frame if frame is not None else fill, solid, line))
+        self.styles.append((index, fill, frame if frame is not None else fill, line))
         return index
 
     def box(self, layer, box):
@@ -334,13 +334,13 @@ class Picture:
         view.set_config("cell-box-visible", "false")
         view.show_layout(self.layout, False)
         view.clear_layers()
-        for index, fill, frame, solid, line in self.styles:
+        for index, fill, frame, line in self.styles:
             node = lay.LayerPropertiesNode()
             info = self.layout.get_info(index)
             node.source = f"{info.layer}/{info.datatype}@1"
             node.fill_color = fill
             node.frame_color = frame
-            node.dither_pattern = 0 if solid else 1
+            node.dither_pattern = 0
             node.width = line
             view.insert_layer(view.end_layers(), node)
         view.max_hier()
