@@ -128,6 +128,77 @@ views-calella_rmc: rmc_slice-final calella_rmc_eco-final
 	  HANDOFF_FROM_calella_rmc=$(ECO_RESULTS)
 
 # ----------------------------------------------------------------------------
+# Pictures of the final layouts
+# ----------------------------------------------------------------------------
+# Each picture is drawn from the final layouts in build as they stand, and a
+# missing layout stops the target rather than starting a run. A release draws
+# them after its own run and copies them into runs/pictures.
+PICTURE_BUILD  ?= build
+PICTURE_DIR    ?= $(PICTURE_BUILD)/pictures
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_WIDTH  := 800
+PICTURES       := slice.png top.png slice_units.png top_units.png top_clock.png
+
+# M3 over the cell rows, which shows where the logic sits between the SRAMs
+PICTURE_LAYERS := 30/0=1B4F72,1/0=AED6F1
+
+picture_inputs = $(PICTURE_BUILD)/$(1)/final.def $($(1)_LEFS) scripts/picture_common.py
+
+.PHONY: pictures
+pictures: $(addprefix $(PICTURE_DIR)/,$(PICTURES))
+
+$(PICTURE_DIR)/slice.png: $(PICTURE_BUILD)/rmc_slice/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/gds_picture.py $< $@ $(PICTURE_WIDTH) $(PICTURE_LAYERS)
+
+$(PICTURE_DIR)/top.png: $(PICTURE_BUILD)/calella_rmc/final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/gds_picture.py $< $@ $(PICTURE_WIDTH) $(PICTURE_LAYERS)
+
+$(PICTURE_DIR)/slice_units.png: $(call picture_inputs,rmc_slice) scripts/unit_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/unit_picture.py --level rmc_slice --def $< \
+	  --lefs "$(rmc_slice_LEFS)" --output $@ --width $(PICTURE_WIDTH)
+
+$(PICTURE_DIR)/top_units.png: $(call picture_inputs,calella_rmc) scripts/unit_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/unit_picture.py --level calella_rmc --def $< \
+	  --lefs "$(calella_rmc_LEFS)" --output $@ --width $(PICTURE_WIDTH)
+
+$(PICTURE_DIR)/top_clock.png: $(call picture_inputs,calella_rmc) scripts/clock_picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/clock_picture.py --def $< \
+	  --lefs "$(calella_rmc_LEFS)" --output $@ --width $(PICTURE_WIDTH)
+
+# The pictures must refuse a missing layout, a unit without cells, a level
+# whose cells mostly fall in no unit, a root gate off the clock tree and a
+# slice clocked past the root gates.
+PICTURE_CASE     := tests/cases/pictures
+PICTURE_CASE_OUT := build/picture_case
+picture_case_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PICTURE_CASE)/slice_block.lef
+
+# Case name, script and its arguments, and the words that its failure prints
+define picture_case
+	! $(PICTURE_PYTHON) scripts/$(2) --lefs "$(picture_case_lefs)" --output $(PICTURE_CASE_OUT)/$(1).png \
+	  > $(PICTURE_CASE_OUT)/$(1).log 2>&1
+	grep -q "^PICTURE FAIL: .*$(3)" $(PICTURE_CASE_OUT)/$(1).log || { cat $(PICTURE_CASE_OUT)/$(1).log; exit 1; }
+	[ ! -e $(PICTURE_CASE_OUT)/$(1).png ]
+endef
+
+.PHONY: pictures-case
+pictures-case:
+	rm -rf $(PICTURE_CASE_OUT)
+	mkdir -p $(PICTURE_CASE_OUT)
+	$(call picture_case,missing_def,unit_picture.py --level rmc_slice --def $(PICTURE_CASE)/absent.def,missing input)
+	$(call picture_case,empty_unit,unit_picture.py --level rmc_slice --def $(PICTURE_CASE)/empty_unit.def,no cell in unit u_clear)
+	$(call picture_case,stray_cells,unit_picture.py --level rmc_slice --def $(PICTURE_CASE)/stray_cells.def,12 of 21 cells are in no unit)
+	$(call picture_case,off_tree_gate,clock_picture.py --def $(PICTURE_CASE)/off_tree_gate.def,u_output_gate.u_gate is not on the tree)
+	$(call picture_case,ungated_slice,clock_picture.py --def $(PICTURE_CASE)/ungated_slice.def,slice u_slice0 takes the clock from no root gate)
+	! $(MAKE) --no-print-directory pictures PICTURE_BUILD=$(PICTURE_CASE_OUT)/build \
+	  PICTURE_DIR=$(PICTURE_CASE_OUT)/pictures > $(PICTURE_CASE_OUT)/make.log 2>&1
+	grep -q "No rule to make target '$(PICTURE_CASE_OUT)/build/" $(PICTURE_CASE_OUT)/make.log
+
+# ----------------------------------------------------------------------------
 # Supply feed points of both levels, from the top's grid
 # ----------------------------------------------------------------------------
 # The sign-off configurations read the committed files. 'make sources' writes
@@ -274,5 +345,5 @@ equivalence-eco: calella_rmc_eco-final
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: docs flow-gate-case function early floorplan-check flow-gate equivalence equivalence-eco
+ci: docs flow-gate-case pictures-case function early floorplan-check flow-gate equivalence equivalence-eco
 	@echo "CI PASS"
