@@ -49,10 +49,11 @@ ECO_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) -f Makefile \
   SDC_FILE=$(calella_rmc_SDC) \
   DONT_USE_CELLS='$(PNR_DONT_USE)'
 
-# One timing session: log name, corner, 1 for an ideal input edge, database
+# One timing session: log name, corner, 1 for an ideal input edge, database,
+# script, 1 to write the setup slack of input endpoints
 define eco_session
 	env $(ECO_ENV) ECO_LIBS="$(if $(filter SS,$(2)),$(ECO_SLOW_LIBS),$(ECO_FAST_LIBS))" \
-	  ECO_CORNER=$(2) ECO_IDEAL=$(3) ECO_REPORT_ODB=$(4) \
+	  ECO_CORNER=$(2) ECO_IDEAL=$(3) ECO_REPORT_ODB=$(4) ECO_WRITE_SETUP=$(or $(6),0) \
 	  timeout 1800 $(PNR_EXE) -threads $(ECO_CORES) -exit -no_init $(PROJECT_ROOT)/flow/scripts/$(5) \
 	  > $(ECO_WORK)/logs/$(1).log 2>&1 || { grep -E '^(eco|\[ERROR|Error)' $(ECO_WORK)/logs/$(1).log | tail -n 20; exit 1; }
 endef
@@ -71,7 +72,7 @@ $(ECO_LEVEL)-route: calella_rmc-finish
 	else \
 	  rm -f $(ECO_WORK)/inputs.sha1 $(ECO_RESULTS)/6_*; \
 	  cp $(calella_rmc_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  $(call eco_session,base_setup_ss,SS,0,$(calella_rmc_RESULTS)/6_final.odb,eco_report.tcl) && \
+	  $(call eco_session,base_setup_ss,SS,0,$(calella_rmc_RESULTS)/6_final.odb,eco_report.tcl,1) && \
 	  $(call eco_session,eco_input_hold,FF,1,,eco_input_hold.tcl) && \
 	  $(call eco_session,eco_setup_ss,SS,0,$(ECO_RESULTS)/6_1_fill.odb,eco_report.tcl) && \
 	  $(call eco_session,eco_hold_ff,FF,0,$(ECO_RESULTS)/6_1_fill.odb,eco_report.tcl) && \
