@@ -46,7 +46,7 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 # A delay in front of the endpoint delays every path into it, so the slack
 # is the endpoint's worst from any startpoint.
-if { [info exists ::env(ECO_SETUP_FILE)] } {
+if { $::env(ECO_WRITE_SETUP) } {
   set endpoints {}
   foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 100000 \
                   -endpoint_path_count 1] {
