@@ -2,19 +2,23 @@
 # eco_spares.tcl : find and connect spare cells
 # ==============================================================================
 
-# Each spare that can hold a path, smallest first: its delay at FF with a
-# light load (the kit's Liberty, smallest table entry), and what it may cost
-# a path at SS with its wire. A trial on the top cost an HB1xp67 43 ps at
-# SS in front of a clock gate's enable, 40 um away, for 20 ps of hold at FF.
+# Each spare that can hold a path, in order of the hold it adds at FF, with
+# what it costs the path's setup at SS, both in ps. The HB1xp67 figures were
+# measured on the top in front of a register's D pin, the others scaled from
+# the kit's Liberty. The delay cells drive a slow edge, which the register's
+# setup time adds to at SS.
 set ::eco_delay_cells {
-  HB1xp67_ASAP7_75t_R 12 45
-  BUFx2_ASAP7_75t_R   13 40
-  HB2xp67_ASAP7_75t_R 19 60
-  HB3xp67_ASAP7_75t_R 26 80
-  HB4xp67_ASAP7_75t_R 34 100
+  BUFx2_ASAP7_75t_R   14  30
+  HB1xp67_ASAP7_75t_R 18  47
+  HB2xp67_ASAP7_75t_R 26  65
+  HB3xp67_ASAP7_75t_R 35  85
+  HB4xp67_ASAP7_75t_R 45 105
 }
 
-# Setup slack at SS that a delayed path keeps, in ps, for the new wire
+# The wire to a spare adds to its cost at SS
+set ::eco_wire_ps_per_um 0.3
+
+# Setup slack at SS that a delayed path keeps, in ps
 set ::eco_setup_margin 8.0
 
 # Spares farther than this from the endpoint would add more wire than delay
@@ -49,46 +53,45 @@ proc eco_pin_location { pin_name } {
   return [list $x $y]
 }
 
-# Nearest free spare whose delay covers the need and leaves setup slack at
-# SS. Returns an empty name where none fits.
+# Nearest free spare whose delay covers the need and whose cost leaves
+# setup slack at SS. Returns an empty name where none fits.
 proc eco_take_spare { endpoint need setup } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [eco_pin_location $endpoint] x y
   set reach [expr { $::eco_reach_um * $dbu }]
 
-  set wanted ""
-  foreach { master fast_delay slow_delay } $::eco_delay_cells {
-    if { $fast_delay >= $need + 2 && $slow_delay <= $setup - $::eco_setup_margin } {
-      set wanted $master
-      break
-    }
-  }
-  if { $wanted eq "" } {
-    puts "eco: no delay cell fits $endpoint (needs $need ps, setup $setup ps at SS)"
-    return ""
-  }
-
-  set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if { ![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $wanted } {
+  foreach { master gain slow_cost } $::eco_delay_cells {
+    if { $gain < $need + 1 } {
       continue
     }
-    if { [$inst getName] in $::eco_taken || ![eco_spare_free $inst] } {
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      if { ![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master } {
+        continue
+      }
+      if { [$inst getName] in $::eco_taken || ![eco_spare_free $inst] } {
+        continue
+      }
+      lassign [$inst getLocation] sx sy
+      set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+      if { $distance <= $reach && ($best eq "" || $distance < $best_distance) } {
+        set best [$inst getName]
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
       continue
     }
-    lassign [$inst getLocation] sx sy
-    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
-    if { $distance <= $reach && ($best eq "" || $distance < $best_distance) } {
-      set best [$inst getName]
-      set best_distance $distance
+    set cost [expr { $slow_cost + $::eco_wire_ps_per_um * $best_distance / $dbu }]
+    if { $cost <= $setup - $::eco_setup_margin } {
+      lappend ::eco_taken $best
+      return $best
     }
   }
-  if { $best ne "" } {
-    lappend ::eco_taken $best
-  }
-  return $best
+  puts [format "eco: no spare fits %s (needs %.2f ps, setup %.2f ps at SS)" $endpoint $need $setup]
+  return ""
 }
 set ::eco_taken {}
 
@@ -114,7 +117,13 @@ proc eco_insert_before { spare_name endpoint } {
   }
   set tie [$input getNet]
 
+  # The spare and its tie net are kept from repair, so both are opened here
   $spare setDoNotTouch 0
+  set tie_kept 0
+  if { $tie != "NULL" && [$tie isDoNotTouch] } {
+    set tie_kept 1
+    $tie setDoNotTouch 0
+  }
   $input disconnect
   if { [$output getNet] != "NULL" } {
     $output disconnect
@@ -125,6 +134,9 @@ proc eco_insert_before { spare_name endpoint } {
   $output connect $hold_net
   $load connect $hold_net
   $spare setDoNotTouch 1
+  if { $tie_kept } {
+    $tie setDoNotTouch 1
+  }
 
   set changed [list [$net getName] [$hold_net getName]]
   if { $tie != "NULL" } {

@@ -21,7 +21,7 @@ proc eco_read_sdc { mode ideal } {
   set lines [split [read $source] "\n"]
   close $source
 
-  set sdc [file join $::env(ECO_WORK) eco_${mode}.sdc]
+  set sdc [file join $::env(ECO_WORK) eco_${mode}_[expr { $ideal ? "ideal" : "driven" }]_[pid].sdc]
   set copy [open $sdc w]
   foreach line $lines {
     if { $ideal && [regexp {^\s*set_driving_cell\s} $line] } {
