@@ -211,6 +211,26 @@ module calella_rmc
                    sl_tmr_op[i], sl_tmr_group[i], sl_tmr_psn[i], sl_tmr_retry[i], sl_tmr_done[i]}));
   end
 
+`ifndef SYNTHESIS
+  // Registers hold any value at power-up, so these checks start once the
+  // first core reset has ended. Every slice's sl_evt_ready falls on the first
+  // edge of a core reset, and the four clears end on the same edge.
+  bit core_reset_ended = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset_n)
+      core_reset_ended <= 1'b1;
+  end
+
+  for (genvar i = 0; i < SLICES; i++) begin : g_slice_reset
+    slice_ready_falls: assert property (@(posedge clk)
+      core_reset_ended && !core_reset_n |=> !sl_evt_ready[i]);
+  end
+
+  slices_ready_together: assert property (@(posedge clk) disable iff (!core_reset_n)
+    sl_evt_ready == '0 || sl_evt_ready == '1);
+`endif
+
 `ifdef RMC_SLICE_RTL_CHECKS
   // The project's own bench runs, which simulate the slice's RTL, define
   // RMC_SLICE_RTL_CHECKS and read each slice's busy flag, which holds from an

@@ -408,6 +408,16 @@ module rmc_slice
         else $error("rmc_slice: issues closer than one slot or out of phase");
     end
   end
+
+  // A bitmap read whose data the read stage does not take on the next edge
+  // costs macro power and serves nothing.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bitmap_check
+    for (genvar pair = 0; 2 * pair < RECEIVERS; pair++) begin : g_pair
+      bitmap_read_taken: assert property (@(posedge gated_clk) disable iff (!reset_n)
+        reset_acted && gen_bank[bank].gen_pair[pair].gen_used.u_bitmap.ce
+        && !gen_bank[bank].gen_pair[pair].gen_used.u_bitmap.we |=> read_valid);
+    end
+  end
 `endif
 
 endmodule
