@@ -454,4 +454,9 @@ module rmc_slice_update
     update_sequence_word[SEQ_IGNORED_LSB +: 16] = update_ignored_count;
   end
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  data_valid_reset: assert property (@(posedge clk) !reset_n |=> !data_valid);
+
 endmodule

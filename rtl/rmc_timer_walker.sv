@@ -450,5 +450,6 @@ module rmc_timer_walker
     done_without_entry: assert property (@(posedge clk) disable iff (!rst_n) done_q[i] |-> done_found[i]);
   end
   no_nomination_while_full: assert property (@(posedge clk) disable iff (!rst_n) !(nominate_q && fifo_full));
+  nomination_reset: assert property (@(posedge clk) !rst_n |=> !nominate_q);
 
 endmodule
