@@ -75,3 +75,59 @@ sim-poppy: $(SIM_DIR)/calella_rmc_tb.f
 	  --timescale 1ns/1ps +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) \
 	  | tee $(SIM_DIR)/poppy_$(TEST).log
 	@grep -v '^- ' $(SIM_DIR)/poppy_$(TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# ----------------------------------------------------------------------------
+# Counter carries, on the counter alone
+# ----------------------------------------------------------------------------
+
+COUNTER_DIR   := $(SIM_DIR)/counter
+COUNTER_BENCH := $(COUNTER_DIR)/verilator/Vrmc_counter_tb
+
+$(COUNTER_BENCH): rtl/rmc_counter.sv tb/rmc_counter_tb.sv
+	@mkdir -p $(COUNTER_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) \
+	  --top-module rmc_counter_tb -Mdir $(COUNTER_DIR)/verilator $^ \
+	  > $(COUNTER_DIR)/verilator.log 2>&1 || { grep -m 20 '%Error' $(COUNTER_DIR)/verilator.log; exit 1; }
+
+.PHONY: sim-counter
+sim-counter: $(COUNTER_BENCH)
+	$(COUNTER_BENCH) > $(COUNTER_DIR)/counter.log 2>&1; \
+	  last=$$(grep -v '^- ' $(COUNTER_DIR)/counter.log | tail -n 1); \
+	  printf '%-14s %s\n' counter "$$last"; [ "$$last" = 'BENCH PASS' ]
+
+# ----------------------------------------------------------------------------
+# A bench run on a mutated copy of the RTL, which must fail
+# ----------------------------------------------------------------------------
+# make bench-mutant MUTANT=entry_release MUTANT_TEST=backpressure applies
+# tests/cases/mutants/MUTANT.patch to a copy of rtl/ and runs one bench run on
+# it. MUTANT_TEST=counter runs the counter's own bench instead. The target
+# passes only when the run ends in BENCH FAIL or a failed assertion, and
+# prints the first failing line.
+MUTANT_TEST      ?= core_reset
+MUTANT_BENCH_DIR  = build/mutants/bench-$(MUTANT)
+MUTANT_FILES      = $(patsubst rtl/%,$(MUTANT_BENCH_DIR)/rtl/%,$(SIM_RTL)) $(SIM_EXTRA) $(SIM_MACROS) $(SIM_BENCH)
+
+.PHONY: bench-mutant
+bench-mutant:
+	rm -rf $(MUTANT_BENCH_DIR)
+	mkdir -p $(MUTANT_BENCH_DIR)
+	cp -r rtl $(MUTANT_BENCH_DIR)/rtl
+	patch -p1 -d $(MUTANT_BENCH_DIR) < tests/cases/mutants/$(MUTANT).patch
+ifeq ($(MUTANT_TEST),counter)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) \
+	  --top-module rmc_counter_tb -Mdir $(MUTANT_BENCH_DIR)/verilator \
+	  $(MUTANT_BENCH_DIR)/rtl/rmc_counter.sv tb/rmc_counter_tb.sv \
+	  > $(MUTANT_BENCH_DIR)/verilator.log 2>&1 || { grep -m 20 '%Error' $(MUTANT_BENCH_DIR)/verilator.log; exit 1; }
+	-$(MUTANT_BENCH_DIR)/verilator/Vrmc_counter_tb > $(MUTANT_BENCH_DIR)/run.log 2>&1
+else
+	printf '%s\n' $(MUTANT_FILES) > $(MUTANT_BENCH_DIR)/bench.f
+	printf -- '-v %s\n' $(SIM_KIT_CELLS) >> $(MUTANT_BENCH_DIR)/bench.f
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) +define+RMC_SLICE_RTL_CHECKS \
+	  --top-module calella_rmc_tb -Mdir $(MUTANT_BENCH_DIR)/verilator -f $(MUTANT_BENCH_DIR)/bench.f \
+	  > $(MUTANT_BENCH_DIR)/verilator.log 2>&1 || { grep -m 20 '%Error' $(MUTANT_BENCH_DIR)/verilator.log; exit 1; }
+	-$(MUTANT_BENCH_DIR)/verilator/Vcalella_rmc_tb +test=$(MUTANT_TEST) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(MUTANT_BENCH_DIR)/run.log 2>&1
+endif
+	@line=$$(grep -m 1 -E 'BENCH FAIL|Assertion failed' $(MUTANT_BENCH_DIR)/run.log); \
+	  if [ -n "$$line" ]; then echo "mutant $(MUTANT) caught: $$line"; \
+	  else echo "mutant $(MUTANT) survived $(MUTANT_TEST)"; exit 1; fi
