@@ -28,7 +28,7 @@ include model/model.mk
 # Bench in Verilator
 # ----------------------------------------------------------------------------
 .PHONY: bench
-bench: sim-all
+bench: sim-all sim-counter
 
 # ----------------------------------------------------------------------------
 # Documents
