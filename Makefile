@@ -230,5 +230,5 @@ signoff-verdict-case:
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: docs flow-gate-case function early floorplan-check flow-gate equivalence
+ci: docs flow-gate-case function sim-counter early floorplan-check flow-gate equivalence
 	@echo "CI PASS"
