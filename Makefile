@@ -29,7 +29,7 @@ include model/model.mk
 # Bench in Verilator
 # ----------------------------------------------------------------------------
 .PHONY: bench
-bench: sim-all
+bench: sim-all sim-counter
 
 # ----------------------------------------------------------------------------
 # Documents
@@ -345,5 +345,6 @@ equivalence-eco: calella_rmc_eco-final
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: docs flow-gate-case pictures-case function early floorplan-check flow-gate equivalence equivalence-eco
+ci: docs flow-gate-case pictures-case function sim-counter early floorplan-check flow-gate equivalence \
+    equivalence-eco
 	@echo "CI PASS"
