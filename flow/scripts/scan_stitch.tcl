@@ -102,29 +102,47 @@ proc output_net { block inst } {
   return $net
 }
 
-# The RTL ties each scan_out low: the tie cell goes with its last load.
+# The RTL ties each scan_out low, and synthesis drives each such port from
+# a buffer on a shared tie net, which the floorplan's tie repair splits into
+# one tie cell a buffer. Once the port leaves it, the old net, its buffer and
+# the tie cell behind that buffer drive nothing and are removed.
+proc remove_dead_net { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if { ![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]] } {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
+}
+
 proc drive_scan_out { block name net } {
   set bterm [$block findBTerm $name]
   set old_net [$bterm getNet]
   if { $old_net != "NULL" } {
     $bterm disconnect
-    if { [llength [$old_net getBTerms]] == 0 } {
-      set sinks 0
-      set ties {}
-      foreach iterm [$old_net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          lappend ties [$iterm getInst]
-        } else {
-          incr sinks
-        }
-      }
-      if { $sinks == 0 } {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old_net
-      }
-    }
+    remove_dead_net $old_net
   }
   $bterm connect $net
 }
