@@ -77,6 +77,10 @@ export SCAN_SYNC_FIRST_STAGE         = sync[^.]*\.meta
 # overflowed global routing at 0.55.
 export PLACE_DENSITY        = 0.40
 
+# Spare gate clusters, after global placement so that they sit among the
+# logic they may serve
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -67,6 +67,10 @@ export PLACE_DENSITY        = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
+# Spare gate clusters, after global placement so that they sit among the
+# logic they may serve
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
