@@ -302,7 +302,8 @@ STAGE_2_2_FILES = $(MACRO_PLACEMENT_TCL) $(FLOW_SCRIPTS_DIR)/macro_place_in_core
 STAGE_2_3_FILES = $(TAPCELL_TCL)
 STAGE_2_4_FILES = $(PDN_TCL)
 STAGE_3_1_FILES = $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
-STAGE_3_3_FILES = $(PRE_GLOBAL_PLACE_TCL) $(PLACE_HOOK_FILES)
+STAGE_3_3_FILES = $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PLACE_HOOK_FILES)
+STAGE_3_4_FILES = $(PRE_RESIZE_TCL)
 STAGE_4_1_FILES = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(dir $(POST_CTS_TCL))clock_head.tcl $(FLOW_SDC_FILE) $(CTS_HOOK_FILES)
 STAGE_5_1_FILES = $(PRE_GLOBAL_ROUTE_TCL)
 STAGE_6_FILES   = $(PRE_FINAL_REPORT_TCL)
@@ -314,12 +315,13 @@ $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(call stamps,$(STAGE_2_3_FILES))
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(call stamps,$(STAGE_2_4_FILES))
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(call stamps,$(STAGE_3_1_FILES))
 $(RESULTS_DIR)/3_3_place_gp.odb: $(call stamps,$(STAGE_3_3_FILES))
+$(RESULTS_DIR)/3_4_place_resized.odb: $(call stamps,$(STAGE_3_4_FILES))
 $(RESULTS_DIR)/4_1_cts.odb: $(call stamps,$(STAGE_4_1_FILES))
 $(RESULTS_DIR)/5_1_grt.odb: $(call stamps,$(STAGE_5_1_FILES))
 $(LOG_DIR)/6_report.log: $(call stamps,$(STAGE_6_FILES))
 
 STAMPED_FILES = $(sort $(STAGE_1_FILES) $(STAGE_2_1_FILES) $(STAGE_2_2_FILES) $(STAGE_2_3_FILES) \
-  $(STAGE_2_4_FILES) $(STAGE_3_1_FILES) $(STAGE_3_3_FILES) $(STAGE_4_1_FILES) $(STAGE_5_1_FILES) \
+  $(STAGE_2_4_FILES) $(STAGE_3_1_FILES) $(STAGE_3_3_FILES) $(STAGE_3_4_FILES) $(STAGE_4_1_FILES) $(STAGE_5_1_FILES) \
   $(STAGE_6_FILES))
 $(foreach file,$(STAMPED_FILES),$(eval $(call content_stamp,$(file))))
 
