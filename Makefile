@@ -68,6 +68,29 @@ $(addprefix early-,$(LEVELS)): early-%: %-placed
 .PHONY: floorplan-check
 floorplan-check: $(addsuffix -check,$(LEVELS))
 
+# The floorplan check must fail on each level's placed layout once a design
+# flop is taken off its chain, a spare input is untied, a spare leaves its
+# cluster and the port clusters lose their delay cells. The spare flops must
+# still count as spares.
+FLOORPLAN_CASE = build/checks/cases/floorplan
+floorplan_case_fails_rmc_slice   = scan_chains spares
+floorplan_case_fails_calella_rmc = scan_chains spares hold_spares
+
+.PHONY: floorplan-check-case $(addprefix floorplan-check-case-,$(LEVELS))
+floorplan-check-case: $(addprefix floorplan-check-case-,$(LEVELS))
+
+$(addprefix floorplan-check-case-,$(LEVELS)): floorplan-check-case-%: %-placed
+	@mkdir -p $(FLOORPLAN_CASE)
+	env CASE_LEFS="$($*_LEFS)" CASE_DEF=build/$*/placed.def CASE_OUTPUT=$(FLOORPLAN_CASE)/$*.def \
+	  openroad -exit -no_init tests/cases/floorplan/break_layout.tcl > $(FLOORPLAN_CASE)/$*_break.log 2>&1 \
+	  || { tail -n 20 $(FLOORPLAN_CASE)/$*_break.log; exit 1; }
+	! $(MAKE) --no-print-directory $*-check CHECK_DEF=$(CURDIR)/$(FLOORPLAN_CASE)/$*.def \
+	  > $(FLOORPLAN_CASE)/$*_check.log 2>&1
+	grep -E '^FAIL  scan_chains .*, [0-9]+ spare flops 1 scan flops on no chain' $(FLOORPLAN_CASE)/$*_check.log
+	for item in $(floorplan_case_fails_$*); do \
+	  grep "^FAIL  $$item " $(FLOORPLAN_CASE)/$*_check.log || { echo "floorplan case $*: $$item passed"; exit 1; }; \
+	done
+
 # Router violations and negative slack that signoff/pending does not list
 .PHONY: flow-gate $(addprefix flow-gate-,$(LEVELS))
 flow-gate: $(addprefix flow-gate-,$(LEVELS))

@@ -15,6 +15,9 @@ from cell_models import write_cell_models
 
 CHECK = "scan_shift"
 
+# Spare flops are left off the chains on purpose
+SPARE_FLOP = re.compile(r"spare_[a-z0-9]+_flop_\d+$")
+
 
 def fail(message):
     print(f"FAIL {CHECK}: {message}")
@@ -322,15 +325,21 @@ class Tracer:
         self.loads[module.name] = loads
         self.pins[module.name] = pins
 
-    # Scan cells in a module and below it
+    # Scan cells and spare scan cells in a module and below it
     def scan_cells(self, module_name):
         count = 0
-        for cell, _, _ in self.modules[module_name].instances:
+        spares = 0
+        for cell, name, _ in self.modules[module_name].instances:
             if cell in self.modules:
-                count += self.scan_cells(cell)
+                inner_count, inner_spares = self.scan_cells(cell)
+                count += inner_count
+                spares += inner_spares
             elif self.kinds.get(cell) and self.kinds[cell][0] == "scan":
-                count += 1
-        return count
+                if SPARE_FLOP.match(name):
+                    spares += 1
+                else:
+                    count += 1
+        return count, spares
 
     # Length, inversion and end port of the chain that starts at a port bit
     def trace(self, module_name, start):
@@ -524,9 +533,13 @@ def main():
     if not chains:
         fail(f"{arguments.top} has no scan chain")
     chained = sum(length for _, length, _ in chains)
+    scan_flops, spare_flops = tracer.scan_cells(arguments.top)
     print(f"FIGURE scan_chains_{arguments.top} {len(chains)}")
     print(f"FIGURE scan_flops_{arguments.top} {chained}")
-    print(f"FIGURE scan_flops_unchained_{arguments.top} {tracer.scan_cells(arguments.top) - chained}")
+    print(f"FIGURE scan_flops_spare_{arguments.top} {spare_flops}")
+    print(f"FIGURE scan_flops_unchained_{arguments.top} {scan_flops - chained}")
+    if scan_flops != chained:
+        fail(f"{scan_flops - chained} scan flops of {arguments.top} are on no chain")
 
     # Build and run
     held = {}

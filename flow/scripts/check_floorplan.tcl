@@ -24,6 +24,11 @@ set column_range {16.0 21.0}
 set spine_range {70.0 90.0}
 set max_channel 12.0
 set max_chain 1000
+set spare_pattern {^spare_([a-z0-9]+)_([a-z0-9]+)_[0-9]+$}
+set min_spare_share 0.008
+set max_cluster_span 12.0
+set hold_reach 20.0
+set min_hold_spares 8
 
 set failures 0
 proc verdict { name ok detail } {
@@ -515,6 +520,49 @@ proc next_scan_flop { start } {
   return [list end $ports]
 }
 
+# A net held low by a tie cell
+proc tied_low { net } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers that an input port reaches through buffers and inverters
+proc input_registers { block pattern } {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if { ![regexp $pattern [$bterm getName]] || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for { set depth 0 } { $depth < 16 && [llength $nets] > 0 } { incr depth } {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if { [$master isSequential] && [$master getType] != "BLOCK" } {
+            lappend registers $inst
+          } elseif { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $registers]
+}
+
 set first_stage_pattern [dict get $settings SCAN_SYNC_FIRST_STAGE]
 set chain_problems {}
 set on_chain [dict create]
@@ -566,17 +614,129 @@ foreach { clock bits } [dict get $settings SCAN_CHAIN_BITS] {
     lappend chain_report "$bit:$length"
   }
 }
-set off_chain 0
+# Spare flops stay off the chains with their clock pin tied
+set off_chain {}
+set spare_flops 0
 foreach inst $cells {
-  if { [regexp {^SDFH} [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]] } {
-    incr off_chain
+  if { ![regexp {^SDFH} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [plain_name $inst]
+  if { [regexp $spare_pattern $name -> cluster kind] && $kind == "flop" } {
+    incr spare_flops
+    if { [dict exists $on_chain [$inst getName]] } {
+      lappend chain_problems "spare $name on chain [dict get $on_chain [$inst getName]]"
+    } elseif { ![tied_low [[$inst findITerm CLK] getNet]] } {
+      lappend chain_problems "spare $name has a clock"
+    }
+  } elseif { ![dict exists $on_chain [$inst getName]] } {
+    lappend off_chain $name
   }
 }
-if { $off_chain > 0 } {
-  lappend chain_problems "$off_chain scan flops on no chain"
+if { [llength $off_chain] > 0 } {
+  lappend chain_problems "[llength $off_chain] scan flops on no chain ([join [lrange $off_chain 0 2] {, }])"
 }
 verdict scan_chains [expr { [llength $chain_problems] == 0 }] \
-  "lengths [join $chain_report { }] [join [lrange $chain_problems 0 3] {, }]"
+  "lengths [join $chain_report { }], $spare_flops spare flops [join [lrange $chain_problems 0 3] {, }]"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Spares are named spare_<cluster>_<kind>_<index>. Each level holds at
+# least min_spare_share of its cells as spares, every input tied low, and
+# detailed placement must leave each cluster within max_cluster_span.
+set spare_kinds {inv nand nor aoi oai mux xor buf2 buf4 delay flop}
+set spare_inputs_open {}
+set clusters [dict create]
+set kinds [dict create]
+foreach inst $cells {
+  if { ![regexp $spare_pattern [plain_name $inst] -> cluster kind] } {
+    continue
+  }
+  dict lappend clusters $cluster [$inst getBBox]
+  dict incr kinds $kind
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && ![tied_low [$iterm getNet]] } {
+      lappend spare_inputs_open "[plain_name $inst]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set spare_problems {}
+set spare_total 0
+foreach kind [dict keys $kinds] {
+  incr spare_total [dict get $kinds $kind]
+}
+set logic_cells 0
+foreach inst $cells {
+  if { ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]] } {
+    incr logic_cells
+  }
+}
+if { $spare_total < $min_spare_share * $logic_cells } {
+  lappend spare_problems [format "%d spares in %d cells" $spare_total $logic_cells]
+}
+foreach kind $spare_kinds {
+  if { ![dict exists $kinds $kind] } {
+    lappend spare_problems "no spare of kind $kind"
+  }
+}
+if { [llength $spare_inputs_open] > 0 } {
+  lappend spare_problems "[llength $spare_inputs_open] spare inputs not tied low ([join [lrange $spare_inputs_open 0 2] {, }])"
+}
+set widest 0.0
+foreach cluster [dict keys $clusters] {
+  set boxes [dict get $clusters $cluster]
+  set first [lindex $boxes 0]
+  lassign [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]] x1 y1 x2 y2
+  foreach box $boxes {
+    set x1 [expr { min($x1, [$box xMin]) }]
+    set y1 [expr { min($y1, [$box yMin]) }]
+    set x2 [expr { max($x2, [$box xMax]) }]
+    set y2 [expr { max($y2, [$box yMax]) }]
+  }
+  set span [um [expr { max($x2 - $x1, $y2 - $y1) }]]
+  set widest [expr { max($widest, $span) }]
+  if { $span > $max_cluster_span } {
+    lappend spare_problems [format "cluster %s spans %.1f um" $cluster $span]
+  }
+}
+verdict spares [expr { [llength $spare_problems] == 0 }] \
+  [format "%d spares in %d clusters, widest %.1f um %s" $spare_total [dict size $clusters] $widest \
+    [join [lrange $spare_problems 0 3] {, }]]
+
+# Delay cells and buffers beside the first registers of each input port,
+# for hold fixes in metal at the top
+if { $level == "calella_rmc" } {
+  set hold_spares {}
+  foreach inst $cells {
+    if { [regexp $spare_pattern [plain_name $inst] -> cluster kind] && $kind in {delay buf2 buf4} } {
+      lassign [$inst getLocation] x y
+      lappend hold_spares [list [expr { $kind == "delay" ? "delay" : "buffer" }] $x $y]
+    }
+  }
+  set registers [input_registers $block {^(evt_valid|evt_data|rtx_ready|ring_in_)}]
+  set short {}
+  set fewest [dict create delay inf buffer inf]
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set near [dict create delay 0 buffer 0]
+    foreach spare $hold_spares {
+      lassign $spare kind spare_x spare_y
+      if { hypot($spare_x - $x, $spare_y - $y) <= $hold_reach * $dbu } {
+        dict incr near $kind
+      }
+    }
+    foreach kind {delay buffer} {
+      dict set fewest $kind [expr { min([dict get $fewest $kind], [dict get $near $kind]) }]
+    }
+    if { [dict get $near delay] < $min_hold_spares || [dict get $near buffer] < $min_hold_spares } {
+      lappend short "[plain_name $inst] ([dict get $near delay] delay, [dict get $near buffer] buffers)"
+    }
+  }
+  verdict hold_spares [expr { [llength $registers] > 0 && [llength $short] == 0 }] \
+    "[llength $registers] input registers, at least [dict get $fewest delay] delay cells and\
+      [dict get $fewest buffer] buffers within $hold_reach um [join [lrange $short 0 2] {, }]"
+}
 
 # ------------------------------------------------------------------------------
 # Slice supply pins
