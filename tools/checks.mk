@@ -240,6 +240,11 @@ check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd check-ir-
 	$(call expect_failure,scan_shift,python3 scripts/scan_shift.py --top shift_top \
 	  --netlist $(CASE_DIR)/scan_shift/broken_enable.v --liberty $(KIT_LIBERTY) \
 	  --clock clk --hold scan_en=1 --work $(CASE_OUT)/scan_shift)
+	$(call expect_failure,scan_shift_unchained,python3 scripts/scan_shift.py --top shift_top \
+	  --netlist $(CASE_DIR)/scan_shift/unchained_flop.v --liberty $(KIT_LIBERTY) \
+	  --clock clk --hold scan_en=1 --work $(CASE_OUT)/scan_shift_unchained)
+	@grep -q '^FAIL scan_shift: 1 scan flops of shift_top are on no chain' $(CASE_OUT)/scan_shift_unchained.log \
+	  || { echo "scan_shift_unchained: spare flop counted or design flop missed"; exit 1; }
 	$(call expect_failure,top_ir,$(IR_CHECK) IR_SOURCES=$(CASE_DIR)/top_ir/one_bump.txt \
 	  IR_WORK=$(CASE_OUT)/top_ir $(LAYOUT_READER) scripts/top_ir.tcl)
 	$(call expect_failure,missing_input,env $(CASE_FLAT) CHECK_CORNER=SS SLICE_SPEF=$(CASE_OUT)/absent.spef \
