@@ -123,12 +123,29 @@ VIEW_DIR := build/views
 .PHONY: views $(addprefix views-,$(LEVELS))
 views: views-calella_rmc
 
-views-rmc_slice: rmc_slice-final
+views-rmc_slice: rmc_slice-final spares-rmc_slice
 	$(MAKE) -f tools/pnr.mk rmc_slice-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR)
 
 # The top's timing views read the slice's, so both levels are written
-views-calella_rmc: rmc_slice-final calella_rmc-final
+views-calella_rmc: rmc_slice-final calella_rmc-final spares
 	$(MAKE) -f tools/pnr.mk calella_rmc-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Spare cells of each level
+# ----------------------------------------------------------------------------
+# 'make spares' lists each level's spares from its final DEF beside the
+# hand-off views. The ECO scripts read the committed copies, flow/LEVEL/spares.txt,
+# which 'make spares-copy' writes again from the release run.
+.PHONY: spares spares-copy $(addprefix spares-,$(LEVELS))
+spares: $(addprefix spares-,$(LEVELS))
+
+$(addprefix spares-,$(LEVELS)): spares-%: %-final
+	@mkdir -p $(VIEW_DIR)/$*
+	python3 scripts/spare_list.py --level $* --def build/$*/final.def --source build/$*/final.def \
+	  --output $(VIEW_DIR)/$*/$*_spares.txt
+
+spares-copy: spares
+	for level in $(LEVELS); do cp $(VIEW_DIR)/$$level/$${level}_spares.txt flow/$$level/spares.txt; done
 
 # ----------------------------------------------------------------------------
 # Supply feed points of both levels, from the top's grid
@@ -253,5 +270,5 @@ signoff-verdict-case:
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: docs flow-gate-case function early floorplan-check flow-gate equivalence
+ci: docs flow-gate-case function early floorplan-check floorplan-check-case flow-gate equivalence
 	@echo "CI PASS"
