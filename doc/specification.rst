@@ -1035,3 +1035,104 @@ fakeram7_2048x39. The top's analysis gives each slice 45 mW of SRAM
 (18 x 2.5 mW) plus the slice's measured full-load cell power, and adds its
 own 8 mW of SRAM (4 x 1.5 + 2 mW) and its cells. The SRAM figures are
 estimates given by the specification.
+
+15. Spare cells
+===============
+
+15.1 Clusters
+-------------
+
+Both levels carry spare cells for metal-only ECOs. They are placed by script
+after global placement, in small clusters among the logic that a fix is most
+likely to touch, and detailed placement legalizes them with the rest. Every
+spare is named ``spare_<cluster>_<kind>_<index>`` (for example
+``spare_band3_nand_1``), so that an ECO script and the checks find it by
+name. Its inputs are tied low, one TIELOx1 for at most 24 pins, and its
+outputs are left open. The gates, buffers, delay cells and tie cells carry
+dont_touch, so that repair and resizing keep off them.
+
+Spare flops are SDFHx1_ASAP7_75t_R, the master of the design's scan flops.
+They carry no dont_touch, because the tree builder stops on a dont_touch
+flop. Their clock pin is tied low, so the tree builder takes none of them as
+a sink, and they are on no scan chain.
+
+The two cluster mixes are listed below. The kit has no 2:1 mux cell, so an
+AO22 with one of the cluster's inverters on the select serves as one.
+
+=====  ===================  =====  =====  ==========================================
+Kind   Cell (RVT)           Logic  Port   Reason
+=====  ===================  =====  =====  ==========================================
+inv    INVx2                3      0      polarity fixes and the mux select
+nand   NAND2x1              2      0      gating, and a flop's reset on D
+nor    NOR2x1               2      0      gating and enables
+aoi    AOI21x1              1      0      an extra term in an and-or path
+oai    OAI21x1              1      0      an extra term in an or-and path
+mux    AO22x1               1      0      a 2:1 select with an inverter
+xor    XOR2x1               1      0      a compare or parity bit
+buf2   BUFx2                2      4      a short net split or hold delay
+buf4   BUFx4                1      4      a longer or more heavily loaded net
+delay  HB1xp67 to HB4xp67   2      8      hold delay in metal, 2 each in a port
+                                          cluster, HB1 and HB4 in a logic cluster
+flop   SDFHx1               2      0      a missing pipeline or state bit
+=====  ===================  =====  =====  ==========================================
+
+The platform bars the HB delay cells (``*xp*``) from repair. That does not
+apply to spares placed by script, which only an ECO connects, and the
+sign-off slack and electrical checks pass with them placed.
+
+The clusters stand where fixes are most likely, as listed below. A logic
+cluster holds 18 cells and two tie cells, a port cluster 16 cells and one
+tie cell.
+
+===========  ========  ============================================  ===========
+Level        Clusters  Placement                                     Spares
+===========  ========  ============================================  ===========
+rmc_slice    12 logic  two lines of six along the centre band, at
+                       one and two thirds of its height
+rmc_slice    10 logic  one at mid-height of each logic column
+                       between the macros of a row
+rmc_slice    22                                                      440 (0.97 %
+                                                                     of 45,162)
+calella_rmc  9 port    at the first and last registers of the data
+                       ports, inside the west and east port fences
+                       where those registers are fenced
+calella_rmc  6 logic   at the centre of the credit merge, each
+                       retransmit queue and the retransmit output
+calella_rmc  4 logic   two lines of two along the spine, at one and
+                       three quarters of its height
+calella_rmc  19                                                      353 (1.43 %
+                                                                     of 24,622)
+===========  ========  ============================================  ===========
+
+The slice's share is about 1 % of its cells. The top's is higher because a
+metal-only ECO at the top is expected to add hold delay on input-port paths,
+so every first register of ``evt_valid``, ``evt_data``, ``rtx_ready`` and
+``ring_in_*`` must have at least eight delay cells and eight buffers within
+20 um. A port cluster is started by each port register that lies more than
+12 um from the first register of every earlier cluster, and stands at the
+centre of the registers that join it, so the number of port clusters
+follows the global placement (nine in the layout above: four in the west
+fence, two in the east fence and three just outside the west fence, at port
+registers that no fence holds).
+
+The placed layout of each level is held to these rules: at least 0.8 % of
+the cells are spares, every kind of the logic mix is present, every spare
+input is tied low, no cluster spans more than 12 um after detailed
+placement, and, at the top, the reach of the delay cells and buffers above.
+Each level's spare list (cell, instance, location in um) is generated from
+its final DEF beside the hand-off views, and a copy of it is kept with the
+level's layout settings.
+
+15.2 Use of a spare flop
+------------------------
+
+A spare flop that an ECO takes into use gets its clock by a metal connection
+from the nearest leaf clock net of the tree, in place of its tie. The kit's
+scan flops have no reset pin, so a reset comes through a spare gate on D
+that forces the synchronized reset (a NAND2 or NOR2 of the data and the
+reset, with an inverter where the polarity needs one). The flop joins the
+scan chain between two neighbouring chain flops: its SI takes the earlier
+flop's QN net, and the later flop's SI moves to its QN, all in metal. Its
+scan enable is tied low in the spare state and must be moved to ``scan_en``.
+The chain then grows by one flop and one more inversion, which the scan
+shift check follows.
