@@ -86,6 +86,7 @@ set retransmit_budget 470
 set ring_budget       4000
 set scan_out_budget   [expr {$shift ? 4000 : 340}]
 set scan_in_budget    [expr {$shift || $mode eq "flow" ? 4000 : 340}]
+set top_scan_in_budget [expr {$shift ? 4000 : 340}]
 
 # Events
 set event_inputs  [get_ports -filter "direction == input" evt_*]
@@ -116,18 +117,24 @@ set_output_delay {*}$ring -max $ring_budget $ring_outputs
 set_output_delay {*}$ring -min 0            $ring_outputs
 
 # Scan, chain 39 on the ring clock and the rest on the core clock. The
-# functional modes time the scan ports like the events. The flow gives
-# scan_in its shift budget, since its setup is timed against the shift period
-# below.
+# functional modes time the scan ports like the events. The flow gives the
+# slices' scan_in (chains 0 to 31) its shift budget, since its setup is timed
+# against the shift period below. The top's own chains (32 to 38) keep the
+# event budget in the flow too: their first flops stand up to 220 um from the
+# south edge, and left to the shift budget their wires came 19 ps short of
+# the functional modes' budget.
 set core_chains {}
 for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_chains $chain
 }
 set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set slice_scan_in [get_ports [lmap chain [lrange $core_chains 0 31] {format {scan_in[%d]} $chain}]]
+set top_scan_in   [get_ports [lmap chain [lrange $core_chains 32 end] {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set ring_scan_in  [get_ports {scan_in[39]}]
 set ring_scan_out [get_ports {scan_out[39]}]
-set_input_delay  {*}$core -max $scan_in_budget  $core_scan_in
+set_input_delay  {*}$core -max $scan_in_budget     $slice_scan_in
+set_input_delay  {*}$core -max $top_scan_in_budget $top_scan_in
 set_input_delay  {*}$core -min 0                $core_scan_in
 set_output_delay {*}$core -max $scan_out_budget $core_scan_out
 set_output_delay {*}$core -min 0                $core_scan_out
@@ -213,12 +220,14 @@ if {!$shift && $mode ne "flow"} {
 # repair. Every sign-off mode holds both by case analysis, and scan_in
 # carries data only in shift, where the core clock has 10 ns. Their setup
 # is therefore timed against eleven functional periods (9.39 ns), and hold
-# stays on the launching edge as in shift.
+# stays on the launching edge as in shift. The top's own chains are left
+# out, since they keep the event budget (above).
 if {$mode eq "flow" && ![info exists ::sdc_for_synthesis]} {
   set shift_cycles [expr {int(10000 / $core_period)}]
   set test_inputs [get_ports {scan_en test_mode scan_in*}]
-  set_multicycle_path -setup $shift_cycles -from $test_inputs -to [get_clocks clk]
-  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $test_inputs -to [get_clocks clk]
+  set shift_inputs [concat [get_ports {scan_en test_mode}] $slice_scan_in]
+  set_multicycle_path -setup $shift_cycles -from $shift_inputs -to [get_clocks clk]
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $shift_inputs -to [get_clocks clk]
 
   # Into the ring domain the same inputs are bounded to the shift period in
   # place of the functional crossing bound.
