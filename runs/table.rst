@@ -44,14 +44,18 @@ s08    slice   14          final       +35.8        0          +10.8       0    
 t18    top     14          final       +10.6        0          +10.5       0      0        n/r
 s09    slice   14, 15      final       +14.3        0          +12.0       1      0        30930
 t19    top     14, 15      final       +13.8        0          +14.3       0      0        211529
+s10    slice   19          final       +25.1        0          +11.8       0      0        30927
+t20    top     19          final       +29.5        0          +10.4       0      0        211423
 =====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
 
 Run t00 is the placement that the records start from, and s01 the slice as it
 was first routed. Runs s07 and t17 have the outlines sized at 62 %, and s08
 and t18 add the idle-power clock gates and three sites of cell padding in the
-slice, which left 53 % SLVT. Runs s09 and t19 are the layouts that stand:
-the release run of commit 61e2da6 rebuilt them from an empty build folder,
-and they equal those of commit c1b91d4, the first commit with the slice's
-final placement settings. The top's area is smaller from t17 on because the
+slice, which left 53 % SLVT. Runs s09 and t19 are the layouts of releases
+1.0 and 1.1: the release run of commit 61e2da6 rebuilt them from an empty
+build folder, and they equal those of commit c1b91d4, the first commit with
+the slice's final placement settings. Runs s10 and t20 add the spare cells
+and remove the dead tie cells, with the top's own scan_in chains timed
+against the event budget in the flow. The top's area is smaller from t17 on because the
 four slices in it, counted as macros, shrank by 2,298 um2 each. n/a marks a
 figure that the stage does not have, and n/r one that was not recorded.
