@@ -1136,3 +1136,7 @@ flop's QN net, and the later flop's SI moves to its QN, all in metal. Its
 scan enable is tied low in the spare state and must be moved to ``scan_en``.
 The chain then grows by one flop and one more inversion, which the scan
 shift check follows.
+
+An ECO clears the dont_touch of a spare gate and of its tie net before it
+reconnects them, because the layout database refuses a new connection to a
+dont_touch cell.
