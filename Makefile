@@ -77,6 +77,29 @@ early-calella_rmc_eco: calella_rmc_eco-final
 .PHONY: floorplan-check
 floorplan-check: $(addsuffix -check,$(LEVELS))
 
+# The floorplan check must fail on each level's placed layout once a design
+# flop is taken off its chain, a spare input is untied, a spare leaves its
+# cluster and the port clusters lose their delay cells. The spare flops must
+# still count as spares.
+FLOORPLAN_CASE = build/checks/cases/floorplan
+floorplan_case_fails_rmc_slice   = scan_chains spares
+floorplan_case_fails_calella_rmc = scan_chains spares hold_spares
+
+.PHONY: floorplan-check-case $(addprefix floorplan-check-case-,$(LEVELS))
+floorplan-check-case: $(addprefix floorplan-check-case-,$(LEVELS))
+
+$(addprefix floorplan-check-case-,$(LEVELS)): floorplan-check-case-%: %-placed
+	@mkdir -p $(FLOORPLAN_CASE)
+	env CASE_LEFS="$($*_LEFS)" CASE_DEF=build/$*/placed.def CASE_OUTPUT=$(FLOORPLAN_CASE)/$*.def \
+	  openroad -exit -no_init tests/cases/floorplan/break_layout.tcl > $(FLOORPLAN_CASE)/$*_break.log 2>&1 \
+	  || { tail -n 20 $(FLOORPLAN_CASE)/$*_break.log; exit 1; }
+	! $(MAKE) --no-print-directory $*-check CHECK_DEF=$(CURDIR)/$(FLOORPLAN_CASE)/$*.def \
+	  > $(FLOORPLAN_CASE)/$*_check.log 2>&1
+	grep -E '^FAIL  scan_chains .*, [0-9]+ spare flops 1 scan flops on no chain' $(FLOORPLAN_CASE)/$*_check.log
+	for item in $(floorplan_case_fails_$*); do \
+	  grep "^FAIL  $$item " $(FLOORPLAN_CASE)/$*_check.log || { echo "floorplan case $*: $$item passed"; exit 1; }; \
+	done
+
 # Router violations and negative slack that signoff/pending does not list
 .PHONY: flow-gate $(addprefix flow-gate-,$(LEVELS))
 flow-gate: $(addprefix flow-gate-,$(LEVELS))
@@ -118,12 +141,12 @@ VIEW_DIR := build/views
 .PHONY: views $(addprefix views-,$(LEVELS))
 views: views-calella_rmc
 
-views-rmc_slice: rmc_slice-final
+views-rmc_slice: rmc_slice-final spares-rmc_slice
 	$(MAKE) -f tools/pnr.mk rmc_slice-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR)
 
 # The top's timing views read the slice's, so both levels are written. The
 # top's views are those of its ECO layout.
-views-calella_rmc: rmc_slice-final calella_rmc_eco-final
+views-calella_rmc: rmc_slice-final calella_rmc_eco-final spares
 	$(MAKE) -f tools/pnr.mk calella_rmc-handoff HANDOFF_DIR=$(CURDIR)/$(VIEW_DIR) \
 	  HANDOFF_FROM_calella_rmc=$(ECO_RESULTS)
 
@@ -197,6 +220,29 @@ pictures-case:
 	! $(MAKE) --no-print-directory pictures PICTURE_BUILD=$(PICTURE_CASE_OUT)/build \
 	  PICTURE_DIR=$(PICTURE_CASE_OUT)/pictures > $(PICTURE_CASE_OUT)/make.log 2>&1
 	grep -q "No rule to make target '$(PICTURE_CASE_OUT)/build/" $(PICTURE_CASE_OUT)/make.log
+
+# ----------------------------------------------------------------------------
+# Spare cells of each level
+# ----------------------------------------------------------------------------
+# 'make spares' lists each level's spares from its final DEF beside the
+# hand-off views, the top's from its ECO layout with the spares it used.
+# flow/LEVEL/spares.txt keeps a copy of the release's lists, which
+# 'make spares-copy' writes again from the release run.
+.PHONY: spares spares-copy $(addprefix spares-,$(LEVELS))
+spares: $(addprefix spares-,$(LEVELS))
+
+spares_def_rmc_slice   = build/rmc_slice/final.def
+spares_def_calella_rmc = build/calella_rmc_eco/final.def
+
+spares-rmc_slice: rmc_slice-final
+spares-calella_rmc: calella_rmc_eco-final
+$(addprefix spares-,$(LEVELS)): spares-%:
+	@mkdir -p $(VIEW_DIR)/$*
+	python3 scripts/spare_list.py --level $* --def $(spares_def_$*) --source $(spares_def_$*) \
+	  --output $(VIEW_DIR)/$*/$*_spares.txt
+
+spares-copy: spares
+	for level in $(LEVELS); do cp $(VIEW_DIR)/$$level/$${level}_spares.txt flow/$$level/spares.txt; done
 
 # ----------------------------------------------------------------------------
 # Supply feed points of both levels, from the top's grid
@@ -345,6 +391,6 @@ equivalence-eco: calella_rmc_eco-final
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: docs flow-gate-case pictures-case function sim-counter early floorplan-check flow-gate equivalence \
-    equivalence-eco
+ci: docs flow-gate-case pictures-case function sim-counter early floorplan-check floorplan-check-case \
+    flow-gate equivalence equivalence-eco
 	@echo "CI PASS"
