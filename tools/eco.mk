@@ -61,9 +61,10 @@ endef
 # ------------------------------------------------------------------------------
 # Stage
 # ------------------------------------------------------------------------------
-# Redone only when the content of an input differs from the last run's
+# Redone only when the content of an input differs from the last run's. The
+# base's final DEF, which the frozen check compares with, is copied first.
 .PHONY: $(ECO_LEVEL)-route $(ECO_LEVEL)-finish $(ECO_LEVEL)-final
-$(ECO_LEVEL)-route: calella_rmc-finish
+$(ECO_LEVEL)-route: calella_rmc-final
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/work $(ECO_WORK)/logs
 	cat $(ECO_INPUTS) | sha1sum > $(ECO_WORK)/inputs.sha1.new
 	echo "$(ECO_HOLD_TARGET) $(ECO_HOLD_MIN) $(ECO_CORES)" | sha1sum >> $(ECO_WORK)/inputs.sha1.new
