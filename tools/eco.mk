@@ -9,6 +9,7 @@ ECO_LEVEL    = calella_rmc_eco
 ECO_WORK     = $(PROJECT_ROOT)/build/$(ECO_LEVEL)
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/calella_rmc/eco
 ECO_CORES   ?= 8
+ECO_TIMER   ?= openroad
 
 # Hold slack of every input path with an ideal edge, hold uncertainty in.
 # The specification asks 5 ps. Every path must reach the minimum, and a path
@@ -28,15 +29,38 @@ ECO_FAST_LIBS  = $(FF_LIBS) $(ECO_MACRO_LIBS) $(rmc_slice_RESULTS)/rmc_slice_fas
 ECO_SLOW_LIBS  = $(SS_LIBS) $(ECO_MACRO_LIBS) $(rmc_slice_RESULTS)/rmc_slice_slow.lib
 
 # Everything the ECO stage reads, by content
-ECO_INPUTS = $(calella_rmc_RESULTS)/6_final.odb $(calella_rmc_RESULTS)/6_final.sdc $(ECO_SCRIPTS) \
-             $(calella_rmc_SDC) $(ECO_FAST_LIBS) $(ECO_SLOW_LIBS)
+ECO_INPUTS = $(calella_rmc_RESULTS)/6_final.odb $(calella_rmc_RESULTS)/6_final.def \
+             $(calella_rmc_RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(calella_rmc_SDC) \
+             $(ECO_FAST_LIBS) $(ECO_SLOW_LIBS) $(calella_rmc_LEFS)
 
-ECO_ENV = ECO_START_ODB=$(calella_rmc_RESULTS)/6_final.odb ECO_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-          ECO_SDC=$(calella_rmc_SDC) ECO_WORK=$(ECO_WORK)/work ECO_SETUP_FILE=$(ECO_WORK)/work/setup_ss.txt \
-          ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_HOLD_MIN=$(ECO_HOLD_MIN) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-          PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
+ECO_ROUNDS = 1 2 3
+ECO_ENV = ECO_SDC=$(calella_rmc_SDC) ECO_WORK=$(ECO_WORK)/work ECO_LEFS="$(calella_rmc_LEFS)" \
+          ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_HOLD_MIN=$(ECO_HOLD_MIN) \
+          RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
+          FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
           MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 MAX_CLK_ROUTING_LAYER=M7 \
           LONG_NET_LAYERS=M4-M7 LONG_NET_SPAN=40
+
+# Sign-off's timing of a DEF at one corner: log, corner, 1 for an ideal
+# input edge, DEF, then further settings
+define eco_timing
+	env $(ECO_ENV) ECO_LIBS="$(if $(filter SS,$(2)),$(ECO_SLOW_LIBS),$(ECO_FAST_LIBS))" \
+	  ECO_CORNER=$(2) ECO_IDEAL=$(3) ECO_DEF=$(4) $(5) \
+	  timeout 1800 $(ECO_TIMER) -threads $(ECO_CORES) -exit -no_init -no_splash \
+	  $(PROJECT_ROOT)/flow/scripts/eco_report.tcl > $(ECO_WORK)/logs/$(1).log 2>&1 \
+	  || { grep -E '^(eco|\[ERROR|Error)' $(ECO_WORK)/logs/$(1).log | tail -n 20; exit 1; }
+endef
+
+# One round of the change in the router: round, start database
+define eco_round
+	env $(ECO_ENV) ECO_ROUND=$(1) ECO_START_ODB=$(2) \
+	  ECO_WORK_LIST=$(ECO_WORK)/work/short_$(1).txt ECO_SETUP_FILE=$(ECO_WORK)/work/setup_$(1).txt \
+	  ECO_OUT_ODB=$(ECO_WORK)/work/round_$(1).odb ECO_OUT_DEF=$(ECO_WORK)/work/round_$(1).def \
+	  ECO_DRC_REPORT=$(ECO_WORK)/work/eco_route_drc.rpt \
+	  timeout 1800 $(PNR_EXE) -threads $(ECO_CORES) -exit -no_init \
+	  $(PROJECT_ROOT)/flow/scripts/eco_input_hold.tcl > $(ECO_WORK)/logs/eco_round_$(1).log 2>&1 \
+	  || { grep -E '^(eco|\[ERROR|Error)' $(ECO_WORK)/logs/eco_round_$(1).log | tail -n 20; exit 1; }
+endef
 
 # The flow's final report and GDS merge on the ECO's database
 ECO_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) -f Makefile \
@@ -48,15 +72,6 @@ ECO_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) -f Makefile \
   SYNTH_NETLIST_FILES=$(calella_rmc_NETLIST) \
   SDC_FILE=$(calella_rmc_SDC) \
   DONT_USE_CELLS='$(PNR_DONT_USE)'
-
-# One timing session: log name, corner, 1 for an ideal input edge, database,
-# script, 1 to write the setup slack of input endpoints
-define eco_session
-	env $(ECO_ENV) ECO_LIBS="$(if $(filter SS,$(2)),$(ECO_SLOW_LIBS),$(ECO_FAST_LIBS))" \
-	  ECO_CORNER=$(2) ECO_IDEAL=$(3) ECO_REPORT_ODB=$(4) ECO_WRITE_SETUP=$(or $(6),0) \
-	  timeout 1800 $(PNR_EXE) -threads $(ECO_CORES) -exit -no_init $(PROJECT_ROOT)/flow/scripts/$(5) \
-	  > $(ECO_WORK)/logs/$(1).log 2>&1 || { grep -E '^(eco|\[ERROR|Error)' $(ECO_WORK)/logs/$(1).log | tail -n 20; exit 1; }
-endef
 
 # ------------------------------------------------------------------------------
 # Stage
@@ -71,16 +86,23 @@ $(ECO_LEVEL)-route: calella_rmc-final
 	if cmp -s $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1 && [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  echo "eco: inputs unchanged"; \
 	else \
-	  rm -f $(ECO_WORK)/inputs.sha1 $(ECO_RESULTS)/6_*; \
+	  rm -f $(ECO_WORK)/inputs.sha1 $(ECO_RESULTS)/6_* $(ECO_WORK)/work/*; \
+	  odb=$(calella_rmc_RESULTS)/6_final.odb; def=$(calella_rmc_RESULTS)/6_final.def; \
+	  for round in $(ECO_ROUNDS); do \
+	    $(call eco_timing,hold_ff_ideal_$$round,FF,1,$$def,ECO_WORK_LIST=$(ECO_WORK)/work/short_$$round.txt) && \
+	    { [ -s $(ECO_WORK)/work/short_$$round.txt ] || break; } && \
+	    $(call eco_timing,setup_ss_$$round,SS,0,$$def,ECO_SETUP_FILE=$(ECO_WORK)/work/setup_$$round.txt) && \
+	    $(call eco_round,$$round,$$odb) && \
+	    odb=$(ECO_WORK)/work/round_$$round.odb && def=$(ECO_WORK)/work/round_$$round.def || exit 1; \
+	  done; \
+	  cp $$odb $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(calella_rmc_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  $(call eco_session,base_setup_ss,SS,0,$(calella_rmc_RESULTS)/6_final.odb,eco_report.tcl,1) && \
-	  $(call eco_session,eco_input_hold,FF,1,,eco_input_hold.tcl) && \
-	  $(call eco_session,eco_setup_ss,SS,0,$(ECO_RESULTS)/6_1_fill.odb,eco_report.tcl) && \
-	  $(call eco_session,eco_hold_ff,FF,0,$(ECO_RESULTS)/6_1_fill.odb,eco_report.tcl) && \
-	  $(call eco_session,eco_hold_ff_ideal,FF,1,$(ECO_RESULTS)/6_1_fill.odb,eco_report.tcl) && \
+	  $(call eco_timing,eco_setup_ss,SS,0,$$def,ECO_REQUIRE=1) && \
+	  $(call eco_timing,eco_hold_ff,FF,0,$$def,ECO_REQUIRE=1) && \
+	  $(call eco_timing,eco_hold_ff_ideal,FF,1,$$def,ECO_REQUIRE=1) && \
 	  mv $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1; \
 	fi
-	grep -hE '^eco' $(addprefix $(ECO_WORK)/logs/,$(addsuffix .log,eco_input_hold eco_setup_ss eco_hold_ff eco_hold_ff_ideal))
+	grep -hE '^eco' $(ECO_WORK)/logs/eco_round_*.log $(addprefix $(ECO_WORK)/logs/,$(addsuffix .log,eco_setup_ss eco_hold_ff eco_hold_ff_ideal))
 
 $(ECO_LEVEL)-finish: $(ECO_LEVEL)-route
 	[ -f $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb ] || \
