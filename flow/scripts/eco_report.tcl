@@ -1,23 +1,78 @@
 # ==============================================================================
-# eco_report.tcl : slack of the ECO layout at one corner
+# eco_report.tcl : input hold and setup of a layout at one corner
 # ==============================================================================
 
 source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 
-read_db $::env(ECO_REPORT_ODB)
-eco_extract $::env(ECO_WORK)/eco_report_$::env(ECO_CORNER).spef
-eco_read_sdc func $::env(ECO_IDEAL)
-
-# ------------------------------------------------------------------------------
-# Whole design
-# ------------------------------------------------------------------------------
+set corner $::env(ECO_CORNER)
+set ideal $::env(ECO_IDEAL)
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco report %s ideal=%s: setup %.2f ps, hold %.2f ps" \
-        $::env(ECO_CORNER) $::env(ECO_IDEAL) $setup $hold]
+puts [format "eco %s %s: worst setup %.2f ps, worst hold %.2f ps" $corner \
+        [expr { $ideal ? "ideal edge" : "driven" }] $setup $hold]
 
 # ------------------------------------------------------------------------------
-# Paths through the spares that the ECO used
+# Input paths, worst first
+# ------------------------------------------------------------------------------
+set rows {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 100000 \
+                -endpoint_path_count 1] {
+  set port [get_full_name [get_property $path startpoint]]
+  if { $port in {clk ring_clk} } {
+    continue
+  }
+  lappend rows [list [get_full_name [get_property $path endpoint]] \
+                  [expr { [get_property $path slack] }] $port]
+}
+if { [llength $rows] == 0 } {
+  error "eco: no hold path from an input"
+}
+set rows [lsort -real -index 1 $rows]
+
+# Paths under the target, for the next round of the ECO
+if { [info exists ::env(ECO_WORK_LIST)] } {
+  set out [open $::env(ECO_WORK_LIST) w]
+  foreach row $rows {
+    if { [lindex $row 1] < $::env(ECO_HOLD_TARGET) } {
+      puts $out [format "%s %.2f %s" {*}$row]
+    }
+  }
+  close $out
+}
+
+# Worst input hold of each port
+set seen {}
+foreach row $rows {
+  lassign $row endpoint slack port
+  if { $port in $seen } {
+    continue
+  }
+  lappend seen $port
+  if { [llength $seen] <= 12 } {
+    puts [format "eco %s input hold: %-16s %7.2f ps at %s" $corner $port $slack $endpoint]
+  }
+}
+set worst_input [lindex $rows 0 1]
+puts [format "eco %s %s: worst input hold %.2f ps" $corner \
+        [expr { $ideal ? "ideal edge" : "driven" }] $worst_input]
+
+# ------------------------------------------------------------------------------
+# Setup slack of each input path's endpoint, from any startpoint
+# ------------------------------------------------------------------------------
+# A delay in front of the endpoint delays every path into it
+if { [info exists ::env(ECO_SETUP_FILE)] } {
+  set out [open $::env(ECO_SETUP_FILE) w]
+  foreach endpoint [lsort -unique [lmap row $rows { lindex $row 0 }]] {
+    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1] 0]
+    if { $path ne "" } {
+      puts $out [format "%s %.2f" $endpoint [get_property $path slack]]
+    }
+  }
+  close $out
+}
+
+# ------------------------------------------------------------------------------
+# Paths through the spares that an ECO used
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
 foreach net [$block getNets] {
@@ -31,38 +86,20 @@ foreach net [$block getNets] {
     set pin [get_pins [$iterm getName]]
     foreach delay { max min } {
       set path [lindex [find_timing_paths -to $pin -path_delay $delay -group_path_count 1] 0]
-      if { $path eq "" } {
-        error "eco report: no $delay path to [$iterm getName]"
-      }
-      puts [format "eco report %s %s: %-44s %7.2f ps from %s" $::env(ECO_CORNER) $delay \
-              [$iterm getName] [get_property $path slack] \
-              [get_full_name [get_property $path startpoint]]]
+      puts [format "eco %s %s at %s: %7.2f ps from %s" $corner $delay [$iterm getName] \
+              [get_property $path slack] [get_full_name [get_property $path startpoint]]]
     }
   }
 }
 
 # ------------------------------------------------------------------------------
-# Setup slack at each endpoint of an input path, for the ECO's choice
+# Limits
 # ------------------------------------------------------------------------------
-# A delay in front of the endpoint delays every path into it, so the slack
-# is the endpoint's worst from any startpoint.
-if { $::env(ECO_WRITE_SETUP) } {
-  set endpoints {}
-  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 100000 \
-                  -endpoint_path_count 1] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
+if { [info exists ::env(ECO_REQUIRE)] } {
+  if { $setup < 0 || $hold < 0 } {
+    error "eco: negative slack at $corner"
   }
-  set out [open $::env(ECO_SETUP_FILE) w]
-  foreach endpoint [lsort -unique $endpoints] {
-    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1] 0]
-    if { $path eq "" } {
-      continue
-    }
-    puts $out [format "%s %.2f" $endpoint [get_property $path slack]]
+  if { $ideal && $worst_input < $::env(ECO_HOLD_MIN) } {
+    error "eco: input hold $worst_input ps under $::env(ECO_HOLD_MIN) ps at $corner"
   }
-  close $out
-}
-
-if { $setup < 0 || $hold < 0 } {
-  error "eco report: negative slack at $::env(ECO_CORNER)"
 }
