@@ -101,3 +101,52 @@ proc read_layout {def} {
 proc is_physical_only {master} {
   expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}}
 }
+
+# Ports that are the source of a clock
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return $ports
+}
+
+# Worst hold path from each data input, as {port {slack endpoint}}. Each
+# port is searched alone, so that a port whose endpoints are also reached
+# from a worse port still shows. Ports under case analysis or a hold
+# exception have no path and are left out.
+proc input_hold_paths {} {
+  set clocks [clock_ports]
+  set found [dict create]
+  foreach input [all_inputs] {
+    set port [get_full_name $input]
+    if {$port in $clocks} {
+      continue
+    }
+    set paths [find_timing_paths -from $input -path_delay min -group_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {![string is double -strict $slack]} {
+      fail "cannot read the hold slack from $port"
+    }
+    dict set found $port [list $slack [get_full_name [get_property [lindex $paths 0] endpoint]]]
+  }
+  return $found
+}
+
+# Worst slack of each bus (or single port), as {bus slack}
+proc worst_by_bus {port_paths} {
+  set worst [dict create]
+  dict for {port path} $port_paths {
+    set slack [lindex $path 0]
+    regsub {\[\d+\]$} $port {} bus
+    if {![dict exists $worst $bus] || $slack < [dict get $worst $bus]} {
+      dict set worst $bus $slack
+    }
+  }
+  return $worst
+}

@@ -10,14 +10,50 @@ set mode [need_env SIGNOFF_MODE]
 if {$mode ni {func func_fresh shift shift_fresh}} {
   fail "unknown mode $mode"
 }
+set edge driver
+if {[info exists ::env(INPUT_EDGE)] && $::env(INPUT_EDGE) ne ""} {
+  set edge $::env(INPUT_EDGE)
+}
+if {$edge ni {driver ideal}} {
+  fail "unknown input edge $edge"
+}
 set scene ${mode}_[string tolower $corner]
+if {$edge eq "ideal"} {
+  set scene ${scene}_ideal
+  set min_input_hold [need_env MIN_INPUT_HOLD_PS]
+  if {![string is double -strict $min_input_hold]} {
+    fail "MIN_INPUT_HOLD_PS is not a number: $min_input_hold"
+  }
+}
 
 # Flat design
 read_kit_libraries $corner
 set slices [read_flat_design]
 read_flat_parasitics $slices
 set ::clock_tree_built 1
+
+# Ideal input edge
+# The data inputs get no driving cell in these scenes, so each one switches
+# at its budget with no transition. The clock ports keep theirs, because
+# their edge sets the latency that the port budgets count from.
+if {$edge eq "ideal"} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {
+    set clocks [clock_ports]
+    set ports [lmap port [get_ports [lindex $args end]] {
+      if {[get_full_name $port] ni $clocks} continue
+      set port
+    }]
+    if {[llength $ports] > 0} {
+      sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+    }
+  }
+}
 read_sdc [need_file [need_env CHECK_SDC]]
+if {$edge eq "ideal"} {
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
+}
 set_propagated_clock [all_clocks]
 
 # The top's constraints derate only the top's SRAMs. The slice SRAMs also
@@ -51,8 +87,50 @@ foreach line [split $annotation \n] {
 }
 figure flat_unannotated_drivers_$scene $unannotated
 
-# Worst setup and hold over all path groups
 set failures {}
+if {$unannotated > 0} {
+  lappend failures "$unannotated drivers without full parasitics"
+}
+
+# Input hold with an ideal edge
+if {$edge eq "ideal"} {
+  set port_paths [input_hold_paths]
+  if {[dict size $port_paths] == 0} {
+    fail "no input port has a hold path in $scene"
+  }
+  set short_ports {}
+  dict for {port path} $port_paths {
+    if {[lindex $path 0] >= $min_input_hold} {
+      continue
+    }
+    lappend short_ports [get_ports $port]
+    foreach short [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 100 \
+                     -endpoint_path_count 1 -slack_max $min_input_hold] {
+      set slack [get_property $short slack]
+      puts [format "short: %s to %s slack %.1f ps needs %.1f ps" $port \
+              [get_full_name [get_property $short endpoint]] $slack [expr {$min_input_hold - $slack}]]
+    }
+  }
+  set bus_worst [worst_by_bus $port_paths]
+  dict for {bus slack} $bus_worst {
+    figure flat_input_hold_ps_${scene}_$bus [format %.1f $slack]
+  }
+  set worst_input [tcl::mathfunc::min {*}[dict values $bus_worst]]
+  figure flat_input_hold_ps_$scene [format %.1f $worst_input]
+  if {[llength $short_ports] > 0} {
+    report_checks -path_delay min -from $short_ports -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $min_input_hold -fields {slew cap input_pins} -digits 1
+    lappend failures [format "input hold %.1f ps, below %s ps" $worst_input $min_input_hold]
+  }
+  if {[llength $failures] > 0} {
+    fail "$scene: [join $failures {, }]"
+  }
+  puts [format "PASS %s: %s holds every input by %.1f ps (at least %s ps)" \
+          $check_name $scene $worst_input $min_input_hold]
+  exit 0
+}
+
+# Worst setup and hold over all path groups
 foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
@@ -71,9 +149,6 @@ foreach {check delay} {setup max hold min} {
 }
 
 # Verdict
-if {$unannotated > 0} {
-  lappend failures "$unannotated drivers without full parasitics"
-}
 if {[llength $failures] > 0} {
   fail "$scene: [join $failures {, }]"
 }
