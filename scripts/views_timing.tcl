@@ -5,8 +5,9 @@
 #
 # Reads the kit's cells of one corner, the top's hand-off netlist, SPEF and
 # one mode's SDC, with the slice's hand-off timing view in place of its
-# netlist, and reports the worst setup and hold slack. A link error, a
-# missing input or negative slack fails.
+# netlist, and reports the worst setup and hold slack and the worst hold
+# from each data input. A link error, a missing input or negative slack
+# fails.
 #
 # Environment: FLOW_HOME, VIEW_DIR (the folder that make views writes),
 # CHECK_CORNER (SS, TT or FF), VIEW_CORNER (ss_aged, tt_aged, ...),
@@ -67,6 +68,20 @@ figure views_setup_slack_ps_${mode}_[string tolower $corner] $setup_ps
 figure views_hold_slack_ps_${mode}_[string tolower $corner] $hold_ps
 report_checks -path_delay max -fields {slew cap} -digits 1
 report_checks -path_delay min -fields {slew cap} -digits 1
+
+# Worst hold from each data input
+set port_paths [input_hold_paths]
+if {[dict size $port_paths] == 0} {
+  fail "no input port has a hold path"
+}
+dict for {port path} $port_paths {
+  lassign $path slack endpoint
+  puts [format "input hold: %s %.1f ps at %s" $port $slack $endpoint]
+}
+set scene ${mode}_[string tolower $corner]
+dict for {bus slack} [worst_by_bus $port_paths] {
+  figure views_input_hold_ps_${scene}_$bus [format %.1f $slack]
+}
 if {$setup < 0 || $hold < 0} {
   fail "$mode at $view_corner: setup $setup_ps ps, hold $hold_ps ps"
 }
