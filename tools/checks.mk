@@ -57,6 +57,10 @@ MAX_SKEW_PS       = 120
 MAX_IDLE_PCT      = 15
 MIN_ANNOTATED_PCT = 95
 
+# Hold slack that every data input keeps with an ideal edge (no driving
+# cell), the hold uncertainty included
+MIN_INPUT_HOLD_PS = 5
+
 # Share of a trunk's wire on its own layers. The drops to the clock pin and
 # to the first cells must use lower layers, and they count against it.
 MIN_TRUNK_PCT     = 90
@@ -96,7 +100,10 @@ check-clock-tree:
 # Flat timing, one session for each mode and corner
 # ----------------------------------------------------------------------------
 
-FLAT_SCENES = $(foreach mode,func func_fresh shift shift_fresh,$(mode)-SS $(mode)-FF)
+# Each mode and corner once with the specified input drivers, and once with
+# an ideal edge on the data inputs (scenes ending in -ideal).
+FLAT_MODES  = $(foreach mode,func func_fresh shift shift_fresh,$(mode)-SS $(mode)-FF)
+FLAT_SCENES = $(FLAT_MODES) $(addsuffix -ideal,$(FLAT_MODES))
 
 .PHONY: check-flat-timing $(addprefix check-flat-,$(FLAT_SCENES))
 check-flat-timing: $(addprefix check-flat-,$(FLAT_SCENES))
@@ -105,6 +112,7 @@ $(addprefix check-flat-,$(FLAT_SCENES)): check-flat-%:
 	@mkdir -p $(CHECK_DIR)/flat
 	env $(FLAT_INPUTS) CHECK_SDC=$(TOP_SDC) \
 	  SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  INPUT_EDGE=$(or $(word 3,$(subst -, ,$*)),driver) MIN_INPUT_HOLD_PS=$(MIN_INPUT_HOLD_PS) \
 	  $(TIMER) scripts/flat_timing.tcl > $(CHECK_DIR)/flat/$*.log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(CHECK_DIR)/flat/$*.log; exit $$status
 
@@ -209,6 +217,10 @@ CASE_FLAT = TOP_NETLIST=$(CASE_DIR)/flat/calella_rmc.v SLICE_NETLIST=$(CASE_DIR)
 # alone must fail it.
 CASE_EARLY_ONLY = MAX_LATENCY_PS=100000 MAX_SKEW_PS=100000 MIN_TRUNK_SHARE_PCT=0
 
+# The stand-in's input holds by 263.6 ps with an ideal edge, so the input
+# hold case asks for more than that.
+CASE_INPUT_HOLD_PS = 1000
+
 define expect_failure
 	@mkdir -p $(CASE_OUT)
 	@if $(2) > $(CASE_OUT)/$(1).log 2>&1; then echo "$(1): passed its bad input"; exit 1; fi
@@ -232,6 +244,10 @@ check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd check-ir-
 	@grep -Eq '^FAIL clock_tree: insertion delay [0-9.]+ ps below $(MIN_LATENCY_PS) ps at [^ ;]+$$' \
 	  $(CASE_OUT)/clock_tree_early.log || { echo "clock_tree_early: no FAIL line for the lower bound"; exit 1; }
 	$(call expect_failure,flat_timing,env $(CASE_FLAT) CHECK_CORNER=FF $(TIMER) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_input_hold,env $(CASE_FLAT) CHECK_CORNER=FF INPUT_EDGE=ideal \
+	  MIN_INPUT_HOLD_PS=$(CASE_INPUT_HOLD_PS) $(TIMER) scripts/flat_timing.tcl)
+	@grep -Eq '^FAIL flat_timing: func_ff_ideal: input hold [0-9.]+ ps, below $(CASE_INPUT_HOLD_PS) ps$$' \
+	  $(CASE_OUT)/flat_input_hold.log || { echo "flat_input_hold: no FAIL line for input hold"; exit 1; }
 	$(call expect_failure,power_ratio,env $(CASE_FLAT) $(POWER_LIMITS) CHECK_CORNER=TT \
 	  ACTIVITY_SCOPE=flat_tb/dut IDLE_ACTIVITY=$(CASE_OUT)/power/idle.vcd \
 	  FULL_ACTIVITY=$(CASE_OUT)/power/workload.vcd $(TIMER) scripts/power_ratio.tcl)
