@@ -27,8 +27,12 @@ proc need_file {path} {
   return $path
 }
 
-# Kit and macro libraries of one corner (SS, TT or FF)
-proc read_kit_libraries {corner} {
+# Kit and macro libraries of one corner (SS, TT or FF). With a folder
+# given, the register libraries are read from copies written there without
+# the condition on the clock gates' clock arc. With scan_en held high the
+# timer passes no clock through a gate that carries it, and every register
+# behind a clock gate went untimed in the shift modes.
+proc read_kit_libraries {corner {copies ""}} {
   if {$corner ni {SS TT FF}} {
     fail "unknown corner $corner"
   }
@@ -40,12 +44,37 @@ proc read_kit_libraries {corner} {
       if {[file exists $library_dir/$name.gz]} {
         set name $name.gz
       }
-      read_liberty [need_file $library_dir/$name]
+      set library [need_file $library_dir/$name]
+      if {$family eq "SEQ" && $copies ne ""} {
+        set library [ungated_copy $library $copies]
+      }
+      read_liberty $library
     }
   }
   foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
     read_liberty [need_file $library_dir/$macro.lib]
   }
+}
+
+# Copy of a register library whose clock gates pass the clock unconditionally
+proc ungated_copy {library folder} {
+  set input [open $library]
+  set text [read $input]
+  close $input
+  set removed [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+                 $text {\1} text]
+  if {$removed == 0} {
+    fail "no clock gate condition in $library"
+  }
+
+  # Scenes run side by side, so each writes its own file and renames it.
+  file mkdir $folder
+  set copy [file join $folder [file tail $library]]
+  set output [open $copy.[pid] w]
+  puts -nonewline $output $text
+  close $output
+  file rename -force $copy.[pid] $copy
+  return $copy
 }
 
 # Top and slice netlists linked as one design

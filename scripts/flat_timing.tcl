@@ -27,7 +27,7 @@ if {$edge eq "ideal"} {
 }
 
 # Flat design
-read_kit_libraries $corner
+read_kit_libraries $corner [need_env LIBRARY_COPIES]
 set slices [read_flat_design]
 read_flat_parasitics $slices
 set ::clock_tree_built 1
