@@ -113,6 +113,7 @@ $(addprefix check-flat-,$(FLAT_SCENES)): check-flat-%:
 	env $(FLAT_INPUTS) CHECK_SDC=$(TOP_SDC) \
 	  SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  INPUT_EDGE=$(or $(word 3,$(subst -, ,$*)),driver) MIN_INPUT_HOLD_PS=$(MIN_INPUT_HOLD_PS) \
+	  LIBRARY_COPIES=$(CHECK_DIR)/liberty \
 	  $(TIMER) scripts/flat_timing.tcl > $(CHECK_DIR)/flat/$*.log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(CHECK_DIR)/flat/$*.log; exit $$status
 
@@ -210,7 +211,7 @@ CASE_DIR  = tests/cases
 CASE_OUT  = $(CHECK_DIR)/cases
 CASE_FLAT = TOP_NETLIST=$(CASE_DIR)/flat/calella_rmc.v SLICE_NETLIST=$(CASE_DIR)/flat/rmc_slice.v \
             TOP_SPEF=$(CASE_DIR)/flat/calella_rmc.spef SLICE_SPEF=$(CASE_DIR)/flat/rmc_slice.spef \
-            CHECK_SDC=$(CASE_DIR)/flat/case.sdc SIGNOFF_MODE=func
+            CHECK_SDC=$(CASE_DIR)/flat/case.sdc SIGNOFF_MODE=func LIBRARY_COPIES=$(CASE_OUT)/liberty
 
 # The stand-in's top registers sit one buffer from the clock pin. The other
 # clock limits are opened for the second clock case, so that the lower bound
