@@ -11,7 +11,8 @@
 #
 # Environment: FLOW_HOME, VIEW_DIR (the folder that make views writes),
 # CHECK_CORNER (SS, TT or FF), VIEW_CORNER (ss_aged, tt_aged, ...),
-# SIGNOFF_MODE (func, func_fresh, shift or shift_fresh).
+# SIGNOFF_MODE (func, func_fresh, shift or shift_fresh), LIBRARY_COPIES (a
+# folder for the register libraries' copies).
 
 set check_name views_timing
 source [file dirname [info script]]/check_common.tcl
@@ -21,7 +22,7 @@ set view_corner [need_env VIEW_CORNER]
 set mode [need_env SIGNOFF_MODE]
 set view_dir [need_env VIEW_DIR]
 
-read_kit_libraries $corner
+read_kit_libraries $corner [need_env LIBRARY_COPIES]
 read_liberty [need_file $view_dir/rmc_slice/rmc_slice_${view_corner}.lib]
 read_verilog [need_file $view_dir/calella_rmc/calella_rmc.v]
 if {![link_design calella_rmc]} {
