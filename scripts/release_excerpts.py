@@ -60,7 +60,9 @@ def main():
         "",
         "== Sign-off command: verdict and checks",
     ]
-    verdict = [line for line in log if line.startswith("SIGNOFF ") and f" {args.level}" in line]
+    # The top's name begins the ECO level's, so the name must end at a space or colon
+    level_verdict = re.compile(rf"^SIGNOFF \S+ {re.escape(args.level)}[ :]")
+    verdict = [line for line in log if level_verdict.match(line)]
     if len(verdict) != 1:
         fail(f"expected one verdict line for {args.level} in {args.log}, found {len(verdict)}")
     lines.append(verdict[0])
@@ -83,6 +85,31 @@ def main():
             scenes += 1
     if not scenes:
         fail(f"no timing scene under {timing}")
+
+    # An ECO level has no layout of its own but its change: the frozen check
+    # and the ECO stage's own lines stand in for the trunk and power figures
+    if args.level.endswith("_eco"):
+        frozen = report["checks"].get("frozen")
+        if not frozen or not frozen.get("items"):
+            fail(f"no frozen check in the report of {args.level}")
+        lines += ["", "== Sign-off frozen check against the base"]
+        lines += [f"  {item['status']:<5} {item['name']}: {item.get('text', '')}" for item in frozen["items"]]
+        lines += [f"  {name} = {value['value']}" for name, value in frozen.get("figures", {}).items()]
+        stage = os.path.join(args.build, args.level, "logs")
+        lines += ["", "== ECO stage: rounds and the final timing sessions"]
+        found = 0
+        for name in sorted(os.listdir(stage)):
+            if not (name.startswith("eco_round_") or name.startswith("eco_hold") or name.startswith("eco_setup")):
+                continue
+            for line in open(os.path.join(stage, name)).read().splitlines():
+                if re.match(r"eco (round|SS|FF)", line) and " input hold: " not in line:
+                    lines.append(f"  {line}")
+                    found += 1
+        if not found:
+            fail(f"no ECO stage lines under {stage}")
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        return
 
     lines += ["", "== Own checks: clock trunk on its layers (flat, SS aged, func)"]
     trunk = [line for line in log if re.match(rf"FIGURE clock_trunk_\w+_{args.level} ", line)]

@@ -12,7 +12,8 @@
 # Environment: FLOW_HOME, VIEW_DIR (the folder that make views writes),
 # CHECK_CORNER (SS, TT or FF), VIEW_CORNER (ss_aged, tt_aged, ...),
 # SIGNOFF_MODE (func, func_fresh, shift or shift_fresh), LIBRARY_COPIES (a
-# folder for the register libraries' copies).
+# folder for the register libraries' copies), INPUT_EDGE (driver, the
+# default, or ideal).
 
 set check_name views_timing
 source [file dirname [info script]]/check_common.tcl
@@ -40,7 +41,35 @@ foreach slice $slices {
 }
 read_spef [need_file $view_dir/calella_rmc/calella_rmc.spef]
 set ::clock_tree_built 1
-read_sdc [need_file $view_dir/calella_rmc/calella_rmc_${mode}.sdc]
+
+# With an ideal edge, the data inputs lose the SDC's driving cell and the
+# clock ports keep theirs
+set edge [expr {[info exists ::env(INPUT_EDGE)] ? $::env(INPUT_EDGE) : "driver"}]
+if {$edge ni {driver ideal}} {
+  fail "INPUT_EDGE is $edge, not driver or ideal"
+}
+set sdc [need_file $view_dir/calella_rmc/calella_rmc_${mode}.sdc]
+if {$edge eq "ideal"} {
+  set source [open $sdc]
+  set lines [split [read $source] "\n"]
+  close $source
+  set sdc [file join [need_env LIBRARY_COPIES] calella_rmc_${mode}_ideal.sdc]
+  set copy [open $sdc w]
+  set removed 0
+  foreach line $lines {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $line -> port]
+        && $port ni {clk ring_clk}} {
+      incr removed
+      continue
+    }
+    puts $copy $line
+  }
+  close $copy
+  if {$removed == 0} {
+    fail "no input driver to remove in the views' SDC"
+  }
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -79,11 +108,12 @@ dict for {port path} $port_paths {
   lassign $path slack endpoint
   puts [format "input hold: %s %.1f ps at %s" $port $slack $endpoint]
 }
-set scene ${mode}_[string tolower $corner]
+set scene ${mode}_[string tolower $corner][expr {$edge eq "ideal" ? "_ideal" : ""}]
+figure views_input_hold_ps_$scene [format %.1f [lindex [lsort -real [lmap {port path} $port_paths {lindex $path 0}]] 0]]
 dict for {bus slack} [worst_by_bus $port_paths] {
   figure views_input_hold_ps_${scene}_$bus [format %.1f $slack]
 }
 if {$setup < 0 || $hold < 0} {
   fail "$mode at $view_corner: setup $setup_ps ps, hold $hold_ps ps"
 }
-puts "PASS $check_name: $mode at $view_corner, setup $setup_ps ps, hold $hold_ps ps"
+puts "PASS $check_name: $mode at $view_corner, $edge input edge, setup $setup_ps ps, hold $hold_ps ps"
