@@ -35,6 +35,7 @@ calella_rmc_eco,period_ns,0.854
 calella_rmc_eco,power_mw,371.489
 calella_rmc_eco,setup_slack_ns,0.012437
 calella_rmc_eco,synth_cells,14146
+calella_rmc_eco,timed_endpoints,36252
 calella_rmc_eco,wire_length_um,399304
 rmc_slice,bench_credit_latency_cycles,11
 rmc_slice,bench_cycles_per_event,2
