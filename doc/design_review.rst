@@ -386,3 +386,69 @@ release 1.1 or stays open with its figure.
        step that ends OPEN also fails and reads OPEN, since an open level
        is not signed off.
      - ``make signoff-verdict-case`` in ``make check-cases``
+
+6. Review of release 1.1
+========================
+
+The review of release 1.1 raised the findings below. Each is fixed in
+release 1.2 or stays open with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Input hold rested on the chip's driver. With an ideal edge at
+       ``rtx_ready`` the top's ``ff_aged`` view session read -1.6 ps of
+       hold to ``u_rtx_output.rtx_valid``, and the integration notes asked
+       the chip to drive the port no faster than BUFx2.
+     - serious
+     - Every data input holds with an ideal edge, hold uncertainty in, with
+       at least 5 ps to spare. The metal-only ECO of release 1.2 adds
+       delay from spare cells where an input path falls short, and the
+       requirement on the chip's driver is withdrawn.
+     - ``make eco`` (session ``eco_hold_ff_ideal``); ideal-edge scenes of
+       ``make check-flat-timing-eco``; ``scripts/views_timing.tcl`` on
+       the ECO's views; ``runs/20_release_1_2.rst``
+   * - 2
+     - Two timing gaps at ``rtx_ready`` were not traced: the flow repaired
+       port paths to 35 ps of hold margin and sign-off read +1.7 ps, and
+       the view read-back and sign-off differed by 5.7 ps on one path.
+     - moderate
+     - Both are traced to their causes in the run record. The ECO's own
+       timing is set up as sign-off's and agrees with it at the ports.
+     - ``runs/20_release_1_2.rst``, section 3
+   * - 3
+     - The README's layout pictures were those of release 1.0, drawn
+       before its design commit, while the top's layout changed in 1.1.
+     - minor
+     - ``make pictures`` draws every picture from the build's own final
+       layouts, and each release copies them from its own run. A picture
+       of each level's placement by unit and one of the top's clock tree
+       were added.
+     - ``make pictures``; failure cases in ``make pictures-case``
+   * - 4
+     - Eight tie-low cells at the top drove nets with no load.
+     - minor
+     - Scan stitching left the tie cell behind each ``scan_out`` port
+       buffer that it removed. It now removes the dead net back to its
+       tie cell, at both levels.
+     - ``make equivalence``; the routed netlists of release 1.2
+   * - 5
+     - Seven mutants survived release 1.1: the carry into CREDITS bits
+       31:24 and the release of expiry entry 7 had no test, and five
+       changed no port.
+     - moderate
+     - The backpressure run holds the last outstanding-expiry entry over a
+       lap. RTL checks follow the slices' resets and clears, each bitmap
+       read and the walker's and update stage's valid flags, with resets
+       placed on a walker decision and behind a slice read. The counter
+       has a bench of its own for the upper bytes.
+     - ``+test=backpressure`` (case ``full_table_wait``),
+       ``+test=core_reset``, ``tb/rmc_counter_tb.sv``,
+       ``make bench-mutant``

@@ -14,11 +14,13 @@ the interface description, and this note covers what the chip needs to
 place, clock, power, test and time it.
 
 The block is not signed off. The slice passed the sign-off command's full
-run, and the top passed every check of it but its IR drop, which is open as
-a fault of the command (section 9). All figures below come from the release
-run of release 1.1 (design commit 94db710, ``runs/18_release_1_1_final.rst``;
-layouts s09 of the slice and the
-top's release layout) unless a section names another run. Figures that rest on the
+run, and the base top passed every check of it but its IR drop, which is
+open as a fault of the command (section 10). The ECO top, which is handed
+off, passed the same checks and its frozen check, and failed one check of
+the project's process in each of its two runs (section 10). All figures below come from the release
+run of release 1.2 (design commit 77a2620, ``runs/20_release_1_2.rst``;
+layouts s10 of the slice, t20 of the base top and e01 of the ECO top)
+unless a section names another run. Figures that rest on the
 typical-only SRAM models are estimates.
 
 2. Outline, Pins and Layers
@@ -108,21 +110,21 @@ opens every gate.
 The chip must balance the block's registers against its neighbors on the
 same root. The budget and the measured figures from the top clock pin are
 given below. The measured ones come from the project's flat clock check in
-the release run of 1.1 over every register of the top and the four slices,
+the release run of 1.2 over every register of the top and the four slices,
 in the functional mode at SS aged with the extracted parasitics of both
 levels.
 
 ======================================  ==================  ==============
 Figure                                  Budget              Measured
 ======================================  ==================  ==============
-insertion delay, every register         530 to 650 ps       550.6 to
-                                                            612.4 ps
-skew over every register                120 ps              61.8 ps
-trunk on its layers, top / slice        M6-M7 / M5-M6       98.3 % / 96.6 %
+insertion delay, every register         530 to 650 ps       551.2 to
+                                                            595.3 ps
+skew over every register                120 ps              44.2 ps
+trunk on its layers, top / slice        M6-M7 / M5-M6       97.6 % / 98.0 %
 ======================================  ==================  ==============
 
 Every register lies inside the window, so a chip root balanced to the
-window's middle (590 ps) sees the block's registers within 43 ps of it. The
+window's middle (590 ps) sees the block's registers within 39 ps of it. The
 slices' registers come earliest and the top's latest: the port budgets count
 from the mean arrival, which the slices' registers set. The timing views
 carry the insertion at each corner (section 8.3). ``ring_clk`` has no
@@ -221,13 +223,13 @@ The figures used are listed below.
 =======================  ===============  ==========  ==================================
 Part                     Budget           Measured    Run
 =======================  ===============  ==========  ==================================
-slice grid               1.5 %            0.357 %     release run, slice sign-off (VSS,
-                                                      0.339 % on VDD)
+slice grid               1.5 %            0.327 %     release run, slice sign-off (VDD,
+                                                      0.288 % on VSS)
 top grid, own check      1.5 %            1.136 %     release run, make check-ir-top
-                                                      (VSS, 1.082 % on VDD)
+                                                      (VSS, 1.083 % on VDD)
 top grid, sign-off       1.5 %            4.67 %      release run, top sign-off (open,
-                                                      section 9)
-block, bump to cell      3 %              1.493 %     sum of the first two rows
+                                                      section 10)
+block, bump to cell      3 %              1.463 %     sum of the first two rows
 =======================  ===============  ==========  ==================================
 
 On the project's own figures the block uses 1.493 % of the 3 % on its worse
@@ -252,25 +254,28 @@ fakeram7_2048x39    1        2 mW        2 mW
 
 The idle-to-full cell power from the project's power check in the release
 run of 1.1, at TT with the activity of the bench's idle and workload runs,
-is given below, with release 1.0 for comparison. The block figure sums the
+is given below, with release 1.1 for comparison. The block figure sums the
 top and its four slices.
 
 =================  ==================  ==================  ==================
-Level              Idle                Full                Ratio (1.0)
+Level              Idle                Full                Ratio (1.1)
 =================  ==================  ==================  ==================
-top                1.141 mW            6.935 mW            16.45 % (21.24 %)
-each slice         0.147 to 0.156 mW   2.302 to 2.372 mW   6.38 to 6.57 %
-                                                           (8.93 to 9.11 %)
-whole block        1.748 mW            16.327 mW           10.71 % (14.18 %)
+top                1.141 mW            6.837 mW            16.68 % (16.45 %)
+each slice         0.192 to 0.204 mW   2.343 to 2.413 mW   8.18 to 8.46 %
+                                                           (6.38 to 6.57 %)
+whole block        1.934 mW            16.385 mW           11.80 % (10.71 %)
 =================  ==================  ==================  ==================
+
+The slices' idle power rose from 1.1 with the layout that the spare cells
+changed, which was not traced.
 
 While idle, the slices' trunk gates hold each slice's whole clock, so a
 slice draws little beyond leakage, and the top's clock tree runs only on its
 free branch.
 
 The top's analysis gives each slice 84.4 mW, the slice's own figure for its
-18 SRAMs and its cells at TT under the bench's sustained workload (84.29 mW
-in the release run). The whole block draws 371.64 mW at TT under the same
+18 SRAMs and its cells at TT under the bench's sustained workload (84.33 mW
+in the release run). The whole block draws 371.49 mW at TT under the same
 workload (release run, top sign-off). These figures rest on the SRAM estimates and are estimates too.
 
 7. Port Timing
@@ -298,17 +303,43 @@ Ports                                    Delay       Left inside  Clock
 In the functional modes the scan ports carry no data and are timed like the
 events. ``rst_n`` and ``ring_rst_n`` are bounded to two core periods and one
 ring period from the pin and have no hold check. ``test_mode`` and
-``scan_en`` are static. The top's sign-off timing met every mode and corner,
-with +26.0 ps of setup slack at SS aged and +1.7 ps of hold slack at FF
-aged (release run). Flat timing over both levels left +16.4 ps of setup and
-+7.9 ps of hold (release run).
+``scan_en`` are static.
 
-The worst hold path runs from ``rtx_ready`` to the retransmit output's
-valid register, with +1.7 ps at FF aged when the port is driven by
-BUFx2_ASAP7_75t_R as above. With an ideal edge at the port, as in the
-sessions that write the timing views, the same path reads -1.6 ps. The chip
-must drive ``rtx_ready`` through a cell no faster than BUFx2_ASAP7_75t_R,
-or add hold delay on its side of the port.
+Every data input holds with an ideal edge at the port, with the hold
+uncertainty in, by at least 5 ps, so the block's input hold does not rest on
+the chip's driver. The metal-only ECO of release 1.2 (section 9) adds the
+delay where the base layout fell short. The figures of the release run are
+listed below, in ps, for the worst input at FF aged.
+
+=====================================  ==========  ==========
+Measure                                Base        ECO
+=====================================  ==========  ==========
+sign-off run, worst hold, BUFx2        +4.1        +12.0
+driver (any path)
+sign-off's timing, ideal edge,         -2.75       +9.6
+worst input (the ECO's own session)
+flat timing over both levels, ideal    +2.7        +8.8
+edge, worst input
+view read-back, ideal edge, worst      +5.5        +10.3
+input
+=====================================  ==========  ==========
+
+The top's sign-off timing met every mode and corner of the ECO layout, with
++10.6 ps of setup slack at SS aged and +12.0 ps of hold slack at FF aged.
+Flat timing over both levels left +4.4 ps of setup and +12.6 ps of hold.
+The view read-back and the flat timing read 1 to 8 ps more hold than
+sign-off at the inputs, because of the flow's extraction and, in the views,
+a reference register chosen at SS (``runs/20_release_1_2.rst``, section 3).
+No requirement on the chip's driver remains.
+
+The flow repairs port paths to a hold margin after the clock tree, and the
+setup repair at global route can take most of it back: on ``rtx_ready`` it
+took 32 ps in release 1.1 by removing hold buffers from the port's net and
+sizing the path's gates up. The next full layout should repair port hold
+again after the last setup repair, measure it with an ideal edge on an
+extraction with the kit's rules, and keep about 17 ps of flow margin
+(5 ps, 8 ps for the ideal edge and 3.6 ps for the flow's extraction) where
+it measures with the driver and its own extraction.
 
 8. Hand-off Views
 =================
@@ -412,22 +443,80 @@ FF         238 to 358      85 to 176
 ----------------
 
 ``make views`` ran on the release build after ``make signoff`` and wrote
-every file of section 8.2 for both levels, 13 a level
-(``runs/18_release_1_1_final.rst``, section 7). ``scripts/views_timing.tcl``
-then read the top's netlist, SPEF and func SDC with the slice's Liberty
-view and the kit's cells of the same corner, linked them without an error
-and reported +23.9 ps of setup slack with the ``ss_aged`` view and +7.4 ps
-of hold slack with the ``ff_aged`` view, against +26.0 ps and +1.7 ps in
-the top's sign-off run. The SPEF left 32 drivers without parasitics, each
-an output that drives nothing: the unused carry outputs of 8 full adders,
-8 tie-low cells whose nets have no load, and bits 9 and 10 of each slice's
-credit and retransmit data. The 8 tie-low cells serve no function and are listed in section 9. The top's sign-off run compares the
-slice's LEF, Liberty and netlist that it reads with the slice's own run in
-its check ``levels``; the hand-off copies are written from the same final
-databases.
+every file of section 8.2 for both levels, the top's from its ECO layout,
+with each level's spare list (``runs/20_release_1_2.rst``, section 9).
+``scripts/views_timing.tcl`` then read the top's netlist, SPEF and func SDC
+with the slice's Liberty view and the kit's cells of the same corner,
+linked them without an error and reported +6.0 ps of setup slack with the
+``ss_aged`` view and +12.6 ps of hold slack with the ``ff_aged`` view,
+against +10.6 ps and +12.0 ps in the ECO top's sign-off run. With an ideal
+edge at the data inputs it read +10.3 ps of hold. The top's sign-off run
+compares the slice's LEF, Liberty and netlist that it reads with the
+slice's own run in its check ``levels``; the hand-off copies are written
+from the same final databases.
 
-9. Known Limits and Open Items
-==============================
+9. Spare Cells and Metal-only ECOs
+==================================
+
+9.1 Spare cells
+---------------
+
+Both levels carry spare cells for metal-only changes: 440 in the slice and
+353 at the top, in small clusters placed after global placement and kept
+from repair and resizing (specification, section 15). Each spare's inputs
+are tied low and its output is open. The spare flops are scan flops on no
+chain, with the clock pin tied low. Each level's list of spares (cell,
+instance, location in um and use) is handed off beside its views as
+``LEVEL_spares.txt`` by ``make views``, and the lists of the current
+release are kept in ``flow/rmc_slice/spares.txt`` and
+``flow/calella_rmc/spares.txt``. The top's list comes from its ECO layout
+and names the net that each spare in use drives.
+
+9.2 Making an ECO
+-----------------
+
+A metal-only ECO leaves the base's RTL, scripts and database as they are,
+so that make rebuilds the base exactly. It starts from the base's routed
+database, connects spare cells in metal and routes the changed nets again,
+and the flow's final report and GDS merge then run on its database as the
+variant ``eco`` in ``build/calella_rmc_eco``. ``make eco`` runs it after
+the base's layout, and it is redone only when the content of one of its
+inputs changes.
+
+The ECO of release 1.2 adds hold delay on input paths. Each round times the
+current layout in openroad at FF with an ideal edge at the data inputs, on
+an extraction with the kit's rules and the SDC sourced on that extraction,
+which is how the sign-off command times it. Every input path under the
+target of 8 ps takes the nearest free spare buffer or delay cell whose
+setup cost at SS, taken from a session at SS on the same layout, leaves
+8 ps of setup slack. A path under the minimum of 6 ps that no spare fits
+stops the stage. The router then connects the spares, removes the wires of
+the changed nets and routes them again, with the base's layer settings.
+Sessions at SS and FF on the result must show no negative slack and no
+input under the minimum.
+
+A functional change would be kept as a patch to the RTL and the testbench
+in ``eco/``, applied by make to a copy, and synthesized into the ECO's
+netlist. Release 1.2's ECO changes no logic, so the stage has no such step
+and the ECO's configuration reads the base's RTL and synthesized netlist.
+
+9.3 Checks of an ECO
+--------------------
+
+The ECO layout has its own sign-off configuration,
+``signoff/calella_rmc_eco.toml``, with the top's limits and its own level
+name. Its ``[frozen]`` table compares the ECO's DEF with the base's routed
+DEF and keeps the base layers (every cell in its place, fill included),
+placement, the clock tree, the logic up to buffers, the ports, the pin
+shapes, the pin order and the outline. ``make signoff`` runs it after the
+base's run, with the flat timing over both levels (section 7) and the IR
+check of the ECO layout. CI builds the ECO through detailed routing, holds
+its router report and slack to the pending list and proves its netlist
+equal to the RTL. The hand-off views of the top are written from the ECO
+layout.
+
+10. Known Limits and Open Items
+===============================
 
 The block is not signed off. The items below are open, each with its
 figure and the run that gave it.
@@ -435,24 +524,24 @@ figure and the run that gave it.
 ==========================  =====================================  ==================
 Item                        Figure                                 Run
 ==========================  =====================================  ==================
-top IR drop, sign-off       4.67 % VSS, 4.22 % VDD against 1.5 %.  release run, top
-command                     A fault of the command, with the own   sign-off
+top IR drop, sign-off       4.67 % VSS, 4.22 % VDD against 1.5 %   release run, base
+command                     at the base and at the ECO.            and ECO sign-off
+                            A fault of the command, with the own
                             check at 1.136 % standing in
-idle-to-full cell power     top 16.45 % against 15 %, after four   release run,
-at the top                  attempts; the slice meets it (6.57 %)  make check-power
-global routing overflow     1 track on 1 gcell edge in the         layout s09
-at the slice                slice's band, with no violation after
-                            detailed routing
-surviving mutants           slice 1 of 20 in control, top 2 of 30  release run,
-                            and 4 of 20 in control; two are        sign-off mutants
-                            missing tests
-hold at ``rtx_ready``       +1.7 ps at FF aged with the specified  release run,
-                            driver, -1.6 ps with an ideal edge     section 7
+idle-to-full cell power     top 16.68 % against 15 %, after four   release run,
+at the top                  attempts; the slices meet it (8.46 %)  make check-power
+surviving mutants           top 2 of 30 and 3 of 20 in control:    release run,
+                            four caught only by RTL checks that    sign-off mutants
+                            the draw leaves out, and the CREDITS
+                            carry only by the counter's own bench
+ECO top verdict             ``record`` failed in the first run     release run and
+                            and ``levels`` in the second, after    its repeat
+                            the slice's GDS was merged again
 DRC coverage                the kit's deck on a sample of each     release run
                             die's 10 um windows
-timing views                delay arcs without derates, and the    section 8.3
+timing views                delay arcs without derates, the        section 8.3
                             exceptions with -through or -to left
-                            out
-unused cells                8 tie-low cells at the top whose nets  release views,
-                            have no load                           section 8.4
+                            out, and the port budgets' reference
+                            register chosen at SS (2 to 4 ps
+                            optimistic for input hold at FF)
 ==========================  =====================================  ==================

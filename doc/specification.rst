@@ -632,6 +632,12 @@ Slice ports                                    Delay       Left inside
 
 Flat timing across the two levels checks these budgets.
 
+Every data input of the top must also hold with an ideal edge at the port
+(no driving cell), with the hold uncertainty in, by at least 5 ps at every
+corner and mode, so that the block's input hold does not rest on the driver
+that the chip picks. The sign-off run keeps the BUFx2 driver above, so the
+project's flat timing measures the ideal edge in scenes of its own.
+
 9.4 Transitions and cell mix
 ----------------------------
 
