@@ -16,8 +16,9 @@ place, clock, power, test and time it.
 The block is not signed off. The slice passed the sign-off command's full
 run, and the base top passed every check of it but its IR drop, which is
 open as a fault of the command (section 10). The ECO top, which is handed
-off, passed the same checks and its frozen check, and failed one check of
-the project's process in each of its two runs (section 10). All figures below come from the release
+off, passed the same checks and its frozen check and ends open on its IR
+drop alike, in a run after two that each failed one check of the project's
+process (section 10). All figures below come from the release
 run of release 1.2 (design commit 77a2620, ``runs/20_release_1_2.rst``;
 layouts s10 of the slice, t20 of the base top and e01 of the ECO top)
 unless a section names another run. Figures that rest on the
@@ -535,8 +536,8 @@ surviving mutants           top 2 of 30 and 3 of 20 in control:    release run,
                             the draw leaves out, and the CREDITS
                             carry only by the counter's own bench
 ECO top verdict             ``record`` failed in the first run     release run and
-                            and ``levels`` in the second, after    its repeat
-                            the slice's GDS was merged again
+                            and ``levels`` in the second; OPEN on  its repeats
+                            ``ir`` alone in the third
 DRC coverage                the kit's deck on a sample of each     release run
                             die's 10 um windows
 timing views                delay arcs without derates, the        section 8.3

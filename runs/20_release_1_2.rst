@@ -81,13 +81,25 @@ for a fault of the project's process and not of the layout: the first run
 on the record that development left short, the second on a slice GDS
 written again between the runs. A run that signs the ECO level off as OPEN
 needs the slice's sign-off run and the ECO's again on one build with no
-step between them that merges a GDS; it was not made in this session.
+step between them that merges a GDS. That pair was run after the documents
+commit, on the same build and with the same commit 05efb98, with the
+sign-off command called directly so that no make step could merge a GDS:
+the slice from 03:11 to 03:36 and the ECO level from 03:36 to 04:19 UTC.
+
+.. code-block:: text
+
+   SIGNOFF PASS rmc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN calella_rmc_eco (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+Every figure equals the earlier runs' (setup +10.581 ps, hold +11.971 ps,
+``frozen`` passed with 54 nets rerouted). ``runs/excerpts/release_calella_rmc_eco.txt``
+is the excerpt of this run.
 
 The slice is signed off. The base top ends OPEN on ``ir``, the ``tool:``
-row of ``signoff/pending``. The ECO top passed 29 checks in each run with
-``ir`` open as at the base, and failed ``record`` in the first and
-``levels`` in the second. The project's power check fails at the top
-(section 6). The block is not signed off.
+row of ``signoff/pending``. The ECO top failed ``record`` in the release
+run and ``levels`` in its repeat, and ended OPEN on ``ir`` alone in the
+third run below. The project's power check fails at the top (section 6).
+The block is not signed off.
 
 2. Spare cells
 ==============
