@@ -108,7 +108,8 @@ $(ECO_LEVEL)-finish: $(ECO_LEVEL)-route
 	[ -f $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb ] || \
 	  { $(ECO_FLOW) do-6_report && $(ECO_FLOW) do-gds; }
 
-# Files that sign-off reads
+# Files that sign-off reads, copied only when their content changed
 $(ECO_LEVEL)-final: $(ECO_LEVEL)-finish
-	cp $(ECO_RESULTS)/6_final.def $(ECO_WORK)/final.def
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/final.gds
+	python3 $(PROJECT_ROOT)/scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds
+	cmp -s $(ECO_RESULTS)/6_final.def $(ECO_WORK)/final.def || cp $(ECO_RESULTS)/6_final.def $(ECO_WORK)/final.def
+	cmp -s $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/final.gds || cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/final.gds

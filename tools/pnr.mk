@@ -90,6 +90,7 @@ $(1)_FLOW = $$(MAKE) -j1 -C $(FLOW_HOME) -f Makefile -f $(PROJECT_ROOT)/tools/pn
   SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
   SDC_FILE=$$($(1)_SDC) \
   DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  -o check-klayout \
   -o $$($(1)_RESULTS)/1_2_yosys.v \
   -o $$($(1)_RESULTS)/1_2_yosys.sdc \
   $$(foreach file,$$($(1)_TRACKED),-o $$(file))
@@ -103,11 +104,12 @@ $(1)-route: $(1)-grt
 $(1)-finish: $(1)-route
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(stage))))
 
-# Files that sign-off reads
+# Files that sign-off reads, copied only when their content changed
 .PHONY: $(1)-final
 $(1)-final: $(1)-finish
-	cp $$($(1)_RESULTS)/6_final.def $$($(1)_WORK)/final.def
-	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/final.gds
+	python3 $(PROJECT_ROOT)/scripts/gds_dates.py $$($(1)_RESULTS)/6_final.gds
+	cmp -s $$($(1)_RESULTS)/6_final.def $$($(1)_WORK)/final.def || cp $$($(1)_RESULTS)/6_final.def $$($(1)_WORK)/final.def
+	cmp -s $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/final.gds || cp $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/final.gds
 
 # DEF for the early sign-off run
 .PHONY: $(1)-placed
@@ -147,15 +149,21 @@ $(1)-timing:
 # selects an earlier database for early work at the top.
 VIEW_STAGE ?= 6_final
 VIEW_CORNERS ?= slow fast typical
+$(1)_VIEW_NEW = $$($(1)_WORK)/views_new
 .PHONY: $(1)-views
 $(1)-views:
+	rm -rf $$($(1)_VIEW_NEW)
+	mkdir -p $$($(1)_VIEW_NEW)
 	for corner in $$(VIEW_CORNERS); do \
-	  env VIEW_CORNER=$$$$corner VIEW_DESIGN=$(1) VIEW_DIR=$$($(1)_RESULTS) \
+	  env VIEW_CORNER=$$$$corner VIEW_DESIGN=$(1) VIEW_DIR=$$($(1)_VIEW_NEW) \
 	    VIEW_LIBS="$$$$(case $$$$corner in slow) echo $(SS_LIBS);; fast) echo $(FF_LIBS);; *) echo $(TT_LIBS);; esac) $$($(1)_MACRO_LIBS)" \
 	    VIEW_ODB=$$($(1)_RESULTS)/$$(VIEW_STAGE).odb VIEW_SPEF=$$($(1)_RESULTS)/$$(VIEW_STAGE).spef \
 	    VIEW_SDC=$$($(1)_SDC) SDC_FOR_VIEWS=1 \
 	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
 	    $(PNR_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/block_views.tcl || exit 1; \
+	done
+	for view in $$($(1)_VIEW_NEW)/*; do \
+	  cmp -s $$$$view $$($(1)_RESULTS)/$$$$(basename $$$$view) || cp $$$$view $$($(1)_RESULTS)/; \
 	done
 
 # Floorplan and scan targets on the placed DEF
@@ -184,8 +192,9 @@ endef
 $(foreach level,rmc_slice calella_rmc,$(eval $(call pnr_level,$(level))))
 
 # The top reads the slice's abstract and its timing views. They are written
-# afresh from the slice's final database on every call, and the top's stages
-# are redone only where their content changed (stamps below).
+# afresh from the slice's final database on every call, beside the copies
+# that sign-off reads, and copied over them only where their content
+# changed. The top's stages are redone likewise (stamps below).
 SLICE_VIEWS = $(rmc_slice_RESULTS)/rmc_slice.lef \
               $(rmc_slice_RESULTS)/rmc_slice_slow.lib \
               $(rmc_slice_RESULTS)/rmc_slice_fast.lib \
