@@ -346,6 +346,15 @@ signoff-calella_rmc_eco: calella_rmc_eco-final sources-current
 	$(SIGNOFF) run signoff/calella_rmc_eco.toml -j $(SIGNOFF_J)
 	@$(call signoff_verdict,calella_rmc_eco)
 
+# The main figures of every level, from one whole sign-off run a level on
+# the release's final inputs, go into runs/signoff.csv before the design
+# commit. The release's own run then compares with them, and never records.
+.PHONY: record
+record: $(SIGNOFF_INPUTS) sources-current
+	$(SIGNOFF) run signoff/rmc_slice.toml -j $(SIGNOFF_J) --record
+	$(SIGNOFF) run signoff/calella_rmc.toml -j $(SIGNOFF_J) --record
+	$(SIGNOFF) run signoff/calella_rmc_eco.toml -j $(SIGNOFF_J) --record
+
 # The project's own checks of the ECO layout, in a folder of their own
 ECO_CHECKS = TOP_RESULTS=$(ECO_RESULTS) CHECK_DIR=build/checks/eco
 
