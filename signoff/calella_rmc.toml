@@ -157,15 +157,13 @@ reason = "scan flops are swapped and stitched into chains after the floorplan"
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Each slice: 45 mW of SRAM and 25 mW of cells. The cell share is estimated
-# from the synthesized slice at TT until its own workload run measures it.
 [power]
 workload           = "test=workload"
 from_ns            = "workload_start_ns"
 to_ns              = "workload_end_ns"
-# Each slice draws its 18 macros (45 mW) and its cells at full load. The
-# slice's own sign-off run measured 84.4 mW for both together at TT
-# (runs/slice_signoff_second.rst).
+# Each slice draws its 18 SRAMs and its cells at full load, as the slice's
+# own sign-off run measures them at TT on the top's workload (84.33 mW in
+# release 1.2's run, of which 80.56 mW in the SRAMs).
 macro_mw.rmc_slice = 84.4
 
 # Bumps: signoff/calella_rmc_sources.toml, generated from the top's grid.
