@@ -254,7 +254,7 @@ fakeram7_2048x39    1        2 mW        2 mW
 ==================  =======  ==========  ==========
 
 The idle-to-full cell power from the project's power check in the release
-run of 1.1, at TT with the activity of the bench's idle and workload runs,
+run of 1.2, at TT with the activity of the bench's idle and workload runs,
 is given below, with release 1.1 for comparison. The block figure sums the
 top and its four slices.
 
