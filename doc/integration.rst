@@ -233,11 +233,11 @@ top grid, sign-off       1.5 %            4.67 %      release run, top sign-off 
 block, bump to cell      3 %              1.463 %     sum of the first two rows
 =======================  ===============  ==========  ==================================
 
-On the project's own figures the block uses 1.493 % of the 3 % on its worse
-rail, and 1.507 % is left for any drop above the bumps. With the sign-off
-command's figure for the top nothing would be left. That figure places each
-slice's whole current at the middle of the slice's supply stripes and is
-open as a fault of the command.
+On the project's own figures the block uses 1.424 % of the 3 % on its worse
+rail (VSS), and 1.576 % is left for any drop above the bumps. With the
+sign-off command's figure for the top nothing would be left. That figure
+places each slice's whole current at the middle of the slice's supply
+stripes and is open as a fault of the command.
 
 6.3 Power figures
 -----------------
