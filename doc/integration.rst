@@ -172,17 +172,16 @@ Ports                   Chains  Clock     Flops per chain  Polarity
 ======================  ======  ========  ===============  ==============
 ``scan_in[8i+6:8i]``    7 x 4   clk       506              non-inverting
 ``scan_in[8i+7]``       1 x 4   clk       500              non-inverting
-``scan_in[37:32]``      6       clk       510              non-inverting
-``scan_in[38]``         1       clk       508              non-inverting
+``scan_in[38:32]``      7       clk       512              non-inverting
 ``scan_in[39]``         1       ring_clk  427              inverting
 ======================  ======  ========  ===============  ==============
 
 Bits ``8i+7:8i`` (i = 0 to 3) pass straight through the top to slice i. The
-40 chains hold 20,163 flops. The SRAMs and the flops of the reset
-synchronizers are outside the chains.
+40 chains hold 20,179 flops. The SRAMs, the flops of the reset
+synchronizers and the spare flops are outside the chains.
 
-Both clocks shift at 100 MHz, so the longest chain loads in 510 cycles
-(5.1 us). ``test_mode`` and ``scan_en`` are both 1 in the shift modes and both
+Both clocks shift at 100 MHz, so the longest chain loads in 512 cycles
+(5.12 us). ``test_mode`` and ``scan_en`` are both 1 in the shift modes and both
 0 in operation, and both are static. Either one holds every clock gate open.
 The scan shift simulation of the release run passed every chain of both levels.
 
