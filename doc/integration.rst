@@ -347,12 +347,12 @@ it measures with the driver and its own extraction.
 8.1 Building
 ------------
 
-``make views`` writes the views of both levels from their final databases
-into ``build/views/rmc_slice`` and ``build/views/calella_rmc``. Each mode and
-each corner is written in a session of its own, and the top's sessions read
-the slice's views of the same corner. Both levels take about a minute and a
-half once their layouts exist. The views are build products and are not
-kept in the repository.
+``make views`` writes the views of both levels from their final databases,
+the top's from its ECO layout, into ``build/views/rmc_slice`` and
+``build/views/calella_rmc``. Each mode and each corner is written in a
+session of its own, and the top's sessions read the slice's views of the
+same corner. Both levels take about a minute and a half once their layouts
+exist. The views are build products and are not kept in the repository.
 
 8.2 Contents
 ------------
@@ -487,11 +487,14 @@ The ECO of release 1.2 adds hold delay on input paths. Each round times the
 current layout in openroad at FF with an ideal edge at the data inputs, on
 an extraction with the kit's rules and the SDC sourced on that extraction,
 which is how the sign-off command times it. Every input path under the
-target of 8 ps takes the nearest free spare buffer or delay cell whose
-setup cost at SS, taken from a session at SS on the same layout, leaves
-8 ps of setup slack. A path under the minimum of 6 ps that no spare fits
-stops the stage. The router then connects the spares, removes the wires of
-the changed nets and routes them again, with the base's layer settings.
+target of 8 ps takes a spare in front of its endpoint. The spare kinds are
+tried in order of the hold they add (BUFx2, then HB1xp67 to HB4xp67). A
+kind that covers the shortfall offers its nearest free spare within 40 um,
+and the first offer whose setup cost at SS, taken from a session at SS on
+the same layout, leaves 8 ps of setup slack is taken. A path under the
+minimum of 6 ps that no spare fits stops the stage. The router then
+connects the spares, removes the wires of the changed nets and routes them
+again, with the base's layer settings.
 Sessions at SS and FF on the result must show no negative slack and no
 input under the minimum.
 
