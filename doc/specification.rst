@@ -1125,9 +1125,9 @@ The placed layout of each level is held to these rules: at least 0.8 % of
 the cells are spares, every kind of the logic mix is present, every spare
 input is tied low, no cluster spans more than 12 um after detailed
 placement, and, at the top, the reach of the delay cells and buffers above.
-Each level's spare list (cell, instance, location in um) is generated from
-its final DEF beside the hand-off views, and a copy of it is kept with the
-level's layout settings.
+Each level's spare list (cell, instance, location in um and use) is
+generated from its final DEF beside the hand-off views, the top's from its
+ECO layout, and a copy of it is kept with the level's layout settings.
 
 15.2 Use of a spare flop
 ------------------------
