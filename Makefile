@@ -278,7 +278,8 @@ sources-current: $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
 # so a failing step never stops the others. signoff then prints one verdict
 # line per step and fails if any step failed or left no verdict. With
 # make -j, the own checks run beside the sign-off runs, which run one level
-# at a time, and the top's IR check waits for the top's sign-off power report.
+# at a time, and each IR check of the top waits for the power report of its
+# layout's sign-off run.
 LAYOUT_CHECKS := check-utilization check-vt check-clock-tree check-flat-timing-base check-power \
                  check-reset check-scan check-flat-timing-eco
 
