@@ -103,8 +103,8 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_HOOK_FILES          = $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/root_trim.tcl \
                                  $(FLOW_SCRIPTS)/cts_finish.tcl $(FLOW_SCRIPTS)/port_hold.tcl
 export PORT_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
-# Hold slack that port paths keep after the tree: the later repair and power
-# recovery took up to 18 ps of it again
+# Hold slack that port paths keep after the tree. The setup repair at global
+# route took 32 ps of it back on rtx_ready in release 1.1.
 export PORT_HOLD_MARGIN        = 35
 export HOLD_SLACK_MARGIN       = 15
 
