@@ -241,7 +241,7 @@ Each took a spare BUFx2 of the nearest port cluster in front of its
 endpoint. A BUFx2 adds about 14 ps of hold at FF and costs about 30 ps of
 setup at SS; the delay cells, which drive a slow edge, cost a register's D
 pin 47 ps (HB1xp67) at SS for 18 ps at FF, which the setup slack of the
-``rtx_ready`` endpoints (37 to 52 ps) could not take. The second round's
+``rtx_ready`` endpoints (43 to 54 ps) could not take. The second round's
 timing found no input under the target, so the ECO ended after one round.
 
 The router's session took 2 s (incremental global route 0.45 s, detailed
