@@ -105,12 +105,34 @@ check-clock-tree:
 FLAT_MODES  = $(foreach mode,func func_fresh shift shift_fresh,$(mode)-SS $(mode)-FF)
 FLAT_SCENES = $(FLAT_MODES) $(addsuffix -ideal,$(FLAT_MODES))
 
+# The scenes read each level's parasitics extracted afresh from its final
+# DEF with the kit's rules, as sign-off extracts them. The flow's own SPEF
+# gave the clock nets 7 to 8 % less capacitance and read input hold 1 to
+# 6 ps high at FF.
+PARASITICS_DIR = $(CHECK_DIR)/parasitics
+RCX_RULES      = $(KIT_DIR)/rcx_patterns.rules
+FLAT_SPEFS     = $(PARASITICS_DIR)/rmc_slice.spef $(PARASITICS_DIR)/calella_rmc.spef
+FLAT_TIMING_INPUTS = TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+                     TOP_SPEF=$(PARASITICS_DIR)/calella_rmc.spef SLICE_SPEF=$(PARASITICS_DIR)/rmc_slice.spef
+
+$(PARASITICS_DIR)/rmc_slice.spef: $(SLICE_DEF) scripts/level_parasitics.tcl
+	@mkdir -p $(@D)
+	env LEVEL_DEF=$< LEVEL_SPEF=$@ RCX_RULES=$(RCX_RULES) \
+	  $(LAYOUT_READER) scripts/level_parasitics.tcl > $(@:.spef=.log) 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(@:.spef=.log); exit $$status
+
+$(PARASITICS_DIR)/calella_rmc.spef: $(TOP_DEF) $(SLICE_LEF) scripts/level_parasitics.tcl
+	@mkdir -p $(@D)
+	env LEVEL_DEF=$< BLOCK_LEFS=$(SLICE_LEF) LEVEL_SPEF=$@ RCX_RULES=$(RCX_RULES) \
+	  $(LAYOUT_READER) scripts/level_parasitics.tcl > $(@:.spef=.log) 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(@:.spef=.log); exit $$status
+
 .PHONY: check-flat-timing $(addprefix check-flat-,$(FLAT_SCENES))
 check-flat-timing: $(addprefix check-flat-,$(FLAT_SCENES))
 
-$(addprefix check-flat-,$(FLAT_SCENES)): check-flat-%:
+$(addprefix check-flat-,$(FLAT_SCENES)): check-flat-%: $(FLAT_SPEFS)
 	@mkdir -p $(CHECK_DIR)/flat
-	env $(FLAT_INPUTS) CHECK_SDC=$(TOP_SDC) \
+	env $(FLAT_TIMING_INPUTS) CHECK_SDC=$(TOP_SDC) \
 	  SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  INPUT_EDGE=$(or $(word 3,$(subst -, ,$*)),driver) MIN_INPUT_HOLD_PS=$(MIN_INPUT_HOLD_PS) \
 	  LIBRARY_COPIES=$(CHECK_DIR)/liberty \
@@ -266,6 +288,11 @@ check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd check-ir-
 	  IR_WORK=$(CASE_OUT)/top_ir $(LAYOUT_READER) scripts/top_ir.tcl)
 	$(call expect_failure,missing_input,env $(CASE_FLAT) CHECK_CORNER=SS SLICE_SPEF=$(CASE_OUT)/absent.spef \
 	  $(TIMER) scripts/flat_timing.tcl)
+	$(call expect_failure,level_parasitics,env LEVEL_DEF=$(CASE_DIR)/flat/unrouted.def \
+	  LEVEL_SPEF=$(CASE_OUT)/unrouted.spef RCX_RULES=$(RCX_RULES) $(LAYOUT_READER) scripts/level_parasitics.tcl)
+	@grep -q '^FAIL level_parasitics: 1 signal nets of rmc_slice have no wires' $(CASE_OUT)/level_parasitics.log \
+	  || { echo "level_parasitics: the unrouted net was not found"; exit 1; }
+	@[ ! -e $(CASE_OUT)/unrouted.spef ] || { echo "level_parasitics: wrote a SPEF for an unrouted net"; exit 1; }
 
 $(CASE_OUT)/power/cell_models.v: scripts/cell_models.py
 	python3 scripts/cell_models.py --output $@ --liberty $(KIT_LIBERTY)
