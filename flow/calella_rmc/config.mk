@@ -126,6 +126,18 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_adjust.tcl
 export LONG_NET_LAYERS       = M4-M7
 export LONG_NET_SPAN         = 40
 
+# Port hold again after the global-route repair, which took up to 32 ps of
+# the tree step's margin. The margin is timed with the driver on the
+# global-route estimate, which read the event inputs 24 to 27 ps above
+# sign-off's timing with an ideal edge: 17, 20 and 25 ps left evt_data[83]
+# at 5.4 ps there, and the flat timing reads 1.5 ps below sign-off. A
+# buffer that leaves its endpoint under the setup floor at SS is taken out
+# again, so rtx_ready keeps what its setup slack allows.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/late_repair.tcl
+export GRT_HOOK_FILES        = $(FLOW_SCRIPTS)/late_port_hold.tcl
+export LATE_PORT_HOLD_MARGIN = 35
+export LATE_PORT_SETUP_FLOOR = 10
+
 # ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------
