@@ -59,13 +59,15 @@ puts [format "eco %s %s: worst input hold %.2f ps" $corner \
 # ------------------------------------------------------------------------------
 # Setup slack of each input path's endpoint, from any startpoint
 # ------------------------------------------------------------------------------
-# A delay in front of the endpoint delays every path into it
+# A delay in front of the endpoint delays every path into it. The pin's own
+# slack is taken, because the first path that find_timing_paths returns can
+# come from a reset's max_delay group and read hundreds of ps too high.
 if { [info exists ::env(ECO_SETUP_FILE)] } {
   set out [open $::env(ECO_SETUP_FILE) w]
   foreach endpoint [lsort -unique [lmap row $rows { lindex $row 0 }]] {
-    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1] 0]
-    if { $path ne "" } {
-      puts $out [format "%s %.2f" $endpoint [get_property $path slack]]
+    set slack [get_property [get_pins $endpoint] slack_max]
+    if { [string is double -strict $slack] && abs($slack) < 1e20 } {
+      puts $out [format "%s %.2f" $endpoint $slack]
     }
   }
   close $out
