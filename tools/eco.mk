@@ -78,6 +78,8 @@ ECO_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) -f Makefile \
 # ------------------------------------------------------------------------------
 # Redone only when the content of an input differs from the last run's. The
 # base's final DEF, which the frozen check compares with, is copied first.
+# A base that holds every input path at the target leaves the round without
+# a change, and its database goes on to the final steps as it is.
 .PHONY: $(ECO_LEVEL)-route $(ECO_LEVEL)-finish $(ECO_LEVEL)-final
 $(ECO_LEVEL)-route: calella_rmc-final
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/work $(ECO_WORK)/logs
@@ -86,11 +88,13 @@ $(ECO_LEVEL)-route: calella_rmc-final
 	if cmp -s $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1 && [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  echo "eco: inputs unchanged"; \
 	else \
-	  rm -f $(ECO_WORK)/inputs.sha1 $(ECO_RESULTS)/6_* $(ECO_WORK)/work/*; \
+	  rm -f $(ECO_WORK)/inputs.sha1 $(ECO_RESULTS)/6_* $(ECO_WORK)/work/* $(ECO_WORK)/logs/*.log; \
 	  odb=$(calella_rmc_RESULTS)/6_final.odb; def=$(calella_rmc_RESULTS)/6_final.def; \
 	  for round in $(ECO_ROUNDS); do \
 	    $(call eco_timing,hold_ff_ideal_$$round,FF,1,$$def,ECO_WORK_LIST=$(ECO_WORK)/work/short_$$round.txt) && \
-	    { [ -s $(ECO_WORK)/work/short_$$round.txt ] || break; } && \
+	    { [ -s $(ECO_WORK)/work/short_$$round.txt ] || \
+	      { echo "eco round $$round: no input path under $(ECO_HOLD_TARGET) ps, layout unchanged" \
+	        > $(ECO_WORK)/logs/eco_round_$$round.log; break; }; } && \
 	    $(call eco_timing,setup_ss_$$round,SS,0,$$def,ECO_SETUP_FILE=$(ECO_WORK)/work/setup_$$round.txt) && \
 	    $(call eco_round,$$round,$$odb) && \
 	    odb=$(ECO_WORK)/work/round_$$round.odb && def=$(ECO_WORK)/work/round_$$round.def || exit 1; \
