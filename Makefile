@@ -353,14 +353,11 @@ ECO_CHECKS = TOP_RESULTS=$(ECO_RESULTS) CHECK_DIR=build/checks/eco
 check-flat-timing-eco: calella_rmc_eco-final
 	$(MAKE) check-flat-timing $(ECO_CHECKS)
 
-# The base is held to the driven scenes. Its input hold with an ideal edge,
-# which the ECO mends, is measured by check-flat-ideal-base and fails there.
-.PHONY: check-flat-timing-base check-flat-ideal-base
+# The base repairs its own input hold, so it is held to every scene, the
+# ideal edge included, as the ECO layout is.
+.PHONY: check-flat-timing-base
 check-flat-timing-base: calella_rmc-final
-	$(MAKE) check-flat-timing FLAT_SCENES='$(FLAT_MODES)'
-
-check-flat-ideal-base: calella_rmc-final
-	$(MAKE) -k check-flat-timing FLAT_SCENES='$(addsuffix -ideal,$(FLAT_MODES))' CHECK_DIR=build/checks/base_ideal
+	$(MAKE) check-flat-timing
 
 check-ir-eco: calella_rmc_eco-final
 	$(MAKE) check-ir-top $(ECO_CHECKS) TOP_POWER_REPORT=build/signoff/calella_rmc_eco/power/instances.tsv
