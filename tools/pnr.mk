@@ -221,11 +221,14 @@ ff_fresh_MODE  = func_fresh
 tt_aged_LIBS   = $(TT_LIBS)
 tt_aged_MODE   = func
 
-# Each mode's SDC is written at SS, aged or fresh as the mode is
-func_CORNER        = ss_aged
-func_fresh_CORNER  = ss_fresh
-shift_CORNER       = ss_aged
-shift_fresh_CORNER = ss_fresh
+# Each mode's SDC is written once for every corner of its own aging, in a
+# session of that corner, so that its port budgets count from the reference
+# register chosen there. One SDC written at SS read input hold 2 to 4 ps
+# high at FF.
+func_CORNERS        = ss_aged ff_aged tt_aged
+func_fresh_CORNERS  = ss_fresh ff_fresh
+shift_CORNERS       = ss_aged ff_aged tt_aged
+shift_fresh_CORNERS = ss_fresh ff_fresh
 
 # Macro views of a level at one corner
 rmc_slice_handoff_libs   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -236,21 +239,22 @@ calella_rmc_handoff_libs = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # One session: level, corner, mode, and 1 for a timing view or 0 for the SDC
 define handoff_session
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
-	env VIEW_LEVEL=$(1) VIEW_MODE=$(3) $(if $(filter 1,$(4)),VIEW_CORNER=$(2)) \
+	env VIEW_LEVEL=$(1) VIEW_MODE=$(3) $(if $(filter 1,$(4)),VIEW_CORNER=$(2),VIEW_SDC_CORNER=$(firstword $(subst _, ,$(2)))) \
 	  VIEW_LIBS="$($(2)_LIBS) $(call $(1)_handoff_libs,$(2))" \
 	  VIEW_ODB=$(HANDOFF_FROM_$(1))/6_final.odb VIEW_SPEF=$(HANDOFF_FROM_$(1))/6_final.spef \
 	  VIEW_SDC=$($(1)_SDC) VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_WORK=$(HANDOFF_WORK)/$(1) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
 	  $(PNR_EXE) -threads 4 -exit -no_init $(PROJECT_ROOT)/flow/scripts/handoff_views.tcl \
-	  > $(HANDOFF_WORK)/$(1)/$(if $(filter 1,$(4)),$(2),$(3)).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(if $(filter 1,$(4)),$(2),$(3)).log; exit 1; }
+	  > $(HANDOFF_WORK)/$(1)/$(if $(filter 1,$(4)),$(2),$(3)_$(2)).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(if $(filter 1,$(4)),$(2),$(3)_$(2)).log; exit 1; }
 endef
 
 define handoff_level
 HANDOFF_FROM_$(1) ?= $$($(1)_RESULTS)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(1)-handoff-$(corner)) \
-$(foreach mode,$(HANDOFF_MODES),$(1)-handoff-$(mode)): $(2)
+$(1)_HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$($(mode)_CORNERS),$(1)-handoff-$(mode)-$(corner)))
+
+$(foreach corner,$(HANDOFF_CORNERS),$(1)-handoff-$(corner)) $$($(1)_HANDOFF_SDCS): $(2)
 
 $(foreach corner,$(HANDOFF_CORNERS),
 .PHONY: $(1)-handoff-$(corner)
@@ -258,14 +262,14 @@ $(1)-handoff-$(corner):
 	$$(call handoff_session,$(1),$(corner),$($(corner)_MODE),1)
 )
 
-$(foreach mode,$(HANDOFF_MODES),
-.PHONY: $(1)-handoff-$(mode)
-$(1)-handoff-$(mode):
-	$$(call handoff_session,$(1),$($(mode)_CORNER),$(mode),0)
-)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$($(mode)_CORNERS),
+.PHONY: $(1)-handoff-$(mode)-$(corner)
+$(1)-handoff-$(mode)-$(corner):
+	$$(call handoff_session,$(1),$(corner),$(mode),0)
+))
 
 .PHONY: $(1)-handoff
-$(1)-handoff: $(foreach view,$(HANDOFF_CORNERS) $(HANDOFF_MODES),$(1)-handoff-$(view))
+$(1)-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(1)-handoff-$(corner)) $$($(1)_HANDOFF_SDCS)
 	env VIEW_LEVEL=$(1) VIEW_ODB=$$(HANDOFF_FROM_$(1))/6_final.odb VIEW_DIR=$(HANDOFF_DIR)/$(1) \
 	  $(PNR_EXE) -exit -no_init $(PROJECT_ROOT)/flow/scripts/handoff_abstract.tcl \
 	  > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
