@@ -48,7 +48,7 @@ set edge [expr {[info exists ::env(INPUT_EDGE)] ? $::env(INPUT_EDGE) : "driver"}
 if {$edge ni {driver ideal}} {
   fail "INPUT_EDGE is $edge, not driver or ideal"
 }
-set sdc [need_file $view_dir/calella_rmc/calella_rmc_${mode}.sdc]
+set sdc [need_file $view_dir/calella_rmc/calella_rmc_${mode}_[string tolower $corner].sdc]
 if {$edge eq "ideal"} {
   set source [open $sdc]
   set lines [split [read $source] "\n"]

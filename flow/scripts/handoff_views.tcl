@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff_views.tcl : one mode's SDC or one corner's timing view
+# handoff_views.tcl : one SDC or timing view, one corner a session
 # ==============================================================================
 
 # One corner a session: with several loaded, a fast view takes the slow
@@ -44,7 +44,7 @@ read_sdc $sdc
 # Views
 # ------------------------------------------------------------------------------
 if {!$liberty} {
-  write_sdc -no_timestamp $::env(VIEW_DIR)/${level}_$::env(VIEW_MODE).sdc
+  write_sdc -no_timestamp $::env(VIEW_DIR)/${level}_$::env(VIEW_MODE)_$::env(VIEW_SDC_CORNER).sdc
 } else {
   # The integrating level's tree supplies the source latency
   set_propagated_clock [all_clocks]
