@@ -140,6 +140,29 @@ $(addprefix check-flat-,$(FLAT_SCENES)): check-flat-%: $(FLAT_SPEFS)
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(CHECK_DIR)/flat/$*.log; exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off views read back as chip integration reads them
+# ----------------------------------------------------------------------------
+
+# The functional modes at SS and FF, with the specified drivers and with an
+# ideal edge on the data inputs. The views of 'make views' are read as they
+# stand.
+VIEW_DIR    ?= build/views
+VIEW_SCENES  = $(foreach mode,func func_fresh,$(foreach corner,SS FF,$(mode)-$(corner) $(mode)-$(corner)-ideal))
+view_corner  = $(if $(filter SS,$(2)),ss,ff)_$(if $(filter func_fresh,$(1)),fresh,aged)
+
+.PHONY: check-views $(addprefix check-views-,$(VIEW_SCENES))
+check-views: $(addprefix check-views-,$(VIEW_SCENES))
+
+$(addprefix check-views-,$(VIEW_SCENES)): check-views-%:
+	@mkdir -p $(CHECK_DIR)/views
+	env VIEW_DIR=$(VIEW_DIR) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  VIEW_CORNER=$(call view_corner,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  INPUT_EDGE=$(or $(word 3,$(subst -, ,$*)),driver) LIBRARY_COPIES=$(CHECK_DIR)/views/liberty \
+	  $(TIMER) scripts/views_timing.tcl > $(CHECK_DIR)/views/$*.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE views_(setup|hold)_slack|FIGURE views_input_hold_ps_[a-z_]+ |PASS|FAIL)' \
+	  $(CHECK_DIR)/views/$*.log; exit $$status
+
+# ----------------------------------------------------------------------------
 # Idle and full-load power, from the bench on the final netlists
 # ----------------------------------------------------------------------------
 
