@@ -27,8 +27,8 @@ proc late_port_hold_pins { margin } {
   return $pins
 }
 
-# The pin's own slack: the first path that find_timing_paths returns for a
-# pin comes from the first group, which can be a reset's max_delay bound
+# The pin's own slack is taken, because the first path that
+# find_timing_paths returns for a pin can come from a reset's max_delay group.
 proc late_setup_slack { pin_name } {
   return [get_property [get_pins $pin_name] slack_max]
 }
