@@ -281,7 +281,7 @@ sources-current: $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
 # at a time, and each IR check of the top waits for the power report of its
 # layout's sign-off run.
 LAYOUT_CHECKS := check-utilization check-vt check-clock-tree check-flat-timing-base check-power \
-                 check-reset check-scan check-flat-timing-eco
+                 check-reset check-scan check-flat-timing-eco check-eco-unchanged
 
 SIGNOFF_INPUTS := rmc_slice-final calella_rmc-final calella_rmc_eco-final \
                   $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
@@ -372,6 +372,34 @@ check-flat-timing-base: calella_rmc-final
 check-ir-eco: calella_rmc_eco-final
 	$(MAKE) check-ir-top $(ECO_CHECKS) TOP_POWER_REPORT=build/signoff/calella_rmc_eco/power/instances.tsv
 
+# Sign-off's frozen check refuses an ECO layout that equals its start, which
+# the ECO stage gives when the base needs no change (signoff/pending). That
+# case is judged here, by the files that sign-off reads. A changed layout
+# fails here, since sign-off's frozen check then judges it and the pending
+# row must go.
+ECO_BASE_FILES  ?= build/calella_rmc/final.def build/calella_rmc/final.gds $(calella_rmc_RESULTS)/6_final.v
+ECO_FINAL_FILES ?= build/calella_rmc_eco/final.def build/calella_rmc_eco/final.gds $(ECO_RESULTS)/6_final.v
+
+.PHONY: check-eco-unchanged check-eco-unchanged-case
+check-eco-unchanged: calella_rmc_eco-final
+	@set -- $(ECO_FINAL_FILES); for base in $(ECO_BASE_FILES); do \
+	  cmp -s $$base $$1 || { echo "FAIL eco_unchanged: $$1 differs from $$base"; exit 1; }; shift; \
+	done
+	@echo "PASS eco_unchanged: the ECO layout's DEF, GDS and netlist equal the base's"
+
+# The check must fail on the ECO's own files with one cell moved
+ECO_OWN_FILES = build/calella_rmc_eco/final.gds $(ECO_RESULTS)/6_final.v
+
+check-eco-unchanged-case: calella_rmc_eco-final
+	@mkdir -p $(CASE_OUT)
+	sed '0,/ PLACED ( \([0-9]*\) / s// PLACED ( 1\1 /' build/calella_rmc_eco/final.def > $(CASE_OUT)/eco_moved.def
+	! cmp -s build/calella_rmc_eco/final.def $(CASE_OUT)/eco_moved.def
+	! $(MAKE) --no-print-directory check-eco-unchanged -o calella_rmc_eco-final \
+	  ECO_BASE_FILES="build/calella_rmc_eco/final.def $(ECO_OWN_FILES)" \
+	  ECO_FINAL_FILES="$(CASE_OUT)/eco_moved.def $(ECO_OWN_FILES)" \
+	  > $(CASE_OUT)/eco_unchanged.log 2>&1
+	grep -q '^FAIL eco_unchanged: .*eco_moved.def differs' $(CASE_OUT)/eco_unchanged.log
+
 # The summary must fail when one step fails, and still print both verdicts.
 VERDICT_CASE = $(CASE_OUT)/verdicts
 
@@ -408,5 +436,5 @@ equivalence-eco: calella_rmc_eco-final
 # ----------------------------------------------------------------------------
 .PHONY: ci
 ci: docs flow-gate-case pictures-case function sim-counter early floorplan-check floorplan-check-case \
-    flow-gate equivalence equivalence-eco
+    flow-gate equivalence equivalence-eco check-eco-unchanged-case
 	@echo "CI PASS"
