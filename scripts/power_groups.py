@@ -16,6 +16,10 @@ instance is, in this order:
 * unnamed logic: other cells whose names synthesis made up (``_1234_``);
 * top-level registers and logic: the rest.
 
+Two more tables follow for the top: its clock cells by part of the tree
+(trunk, root gates, free branch and gates, gated), as power_groups.tcl
+places them, and every top cell's leakage by threshold class.
+
 Usage: power_groups.py LABEL=FILE [LABEL=FILE ...]
 """
 
@@ -45,6 +49,8 @@ UNIT_NAMES = {
 }
 
 BUFFER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_")
+THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+THRESHOLD_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 
 
 def group_of(level, name, cell, clock):
@@ -67,7 +73,7 @@ def read_list(path):
     sums = defaultdict(lambda: [0.0, 0.0])
     with open(path, newline="") as handle:
         rows = csv.DictReader(handle, delimiter="\t")
-        expected = ["level", "instance", "cell", "clock", "idle_W", "full_W"]
+        expected = ["level", "instance", "cell", "clock", "part", "idle_W", "full_W", "leakage_W"]
         if rows.fieldnames != expected:
             sys.exit(f"power_groups.py: {path} has columns {rows.fieldnames}, not {expected}")
         count = 0
@@ -75,6 +81,7 @@ def read_list(path):
             try:
                 idle = float(row["idle_W"])
                 full = float(row["full_W"])
+                leakage = float(row["leakage_W"])
                 clock = int(row["clock"])
             except (TypeError, ValueError):
                 sys.exit(f"power_groups.py: {path} line {rows.line_num} cannot be read")
@@ -83,6 +90,15 @@ def read_list(path):
             group = group_of(row["level"], row["instance"], row["cell"], clock)
             sums[(row["level"], group)][0] += idle * 1e3
             sums[(row["level"], group)][1] += full * 1e3
+            if row["level"] == "calella_rmc":
+                if row["part"] != "-":
+                    sums[("tree", row["part"])][0] += idle * 1e3
+                    sums[("tree", row["part"])][1] += full * 1e3
+                vt = THRESHOLD.search(row["cell"])
+                if not vt:
+                    sys.exit(f"power_groups.py: {path} line {rows.line_num} has no threshold class")
+                sums[("leakage", THRESHOLD_NAMES[vt.group(1)])][0] += leakage * 1e3
+                sums[("leakage", THRESHOLD_NAMES[vt.group(1)])][1] += leakage * 1e3
             count += 1
     if count == 0:
         sys.exit(f"power_groups.py: {path} holds no instances")
@@ -92,7 +108,7 @@ def read_list(path):
     return sums
 
 
-def table(level, layouts):
+def table(level, layouts, ratio_row=True):
     groups = sorted({key[1] for _, sums in layouts for key in sums if key[0] == level},
                     key=lambda group: -max(sums.get((level, group), [0, 0])[0]
                                            for _, sums in layouts))
@@ -113,7 +129,7 @@ def table(level, layouts):
         full = sum(value[1] for key, value in sums.items() if key[0] == level)
         total += [f"{idle:.3f}", f"{full:.3f}"]
         ratio += [f"{100 * idle / full:.2f} %", ""]
-    rows += [total, ratio]
+    rows += [total, ratio] if ratio_row else [total]
     widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
@@ -136,6 +152,11 @@ def main(arguments):
         print(f"{level} (mW)\n")
         print(table(level, layouts))
         print()
+    print("calella_rmc clock cells by part of the tree (mW)\n")
+    print(table("tree", layouts, ratio_row=False))
+    print()
+    print("calella_rmc leakage by threshold class (mW)\n")
+    print(table("leakage", layouts, ratio_row=False))
 
 
 if __name__ == "__main__":
