@@ -126,6 +126,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_adjust.tcl
 export LONG_NET_LAYERS       = M4-M7
 export LONG_NET_SPAN         = 40
 
+# Threshold recovery after the last repair, with the setup margin above and
+# 30 ps more into SRAM and slice pins, as in the slice
+export POST_GLOBAL_ROUTE_TCL       = $(FLOW_SCRIPTS)/power_recovery.tcl
+export POWER_RECOVERY_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export POWER_RECOVERY_MACRO_MARGIN = 65
+
 # ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------

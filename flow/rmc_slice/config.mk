@@ -94,3 +94,11 @@ export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_adjust.tcl
 export LONG_NET_LAYERS       = M4-M6
 export LONG_NET_SPAN         = 40
+
+# Threshold recovery after the last repair. The repairs leave many SLVT
+# cells on paths with slack to spare, and the slice's idle power is mostly
+# leakage. Paths into the SRAM pins lost up to 30 ps from global to
+# detailed routing, so they keep 30 ps more.
+export POST_GLOBAL_ROUTE_TCL       = $(FLOW_SCRIPTS)/power_recovery.tcl
+export POWER_RECOVERY_SETUP_MARGIN = 20
+export POWER_RECOVERY_MACRO_MARGIN = 50
