@@ -74,23 +74,61 @@ proc power_recovery::output_slack { cell } {
   return $slack
 }
 
-# Cells on a path and every other load of its nets, whose input
-# capacitance the path's drivers see
-proc power_recovery::path_cells { path } {
-  set cells {}
+# Takes back swaps of this pass on a path below its floor. On a late path
+# the slowest swapped cells go first, until about a fifth of their delay
+# covers the deficit. Where no cell of the path was swapped, the other
+# loads of its nets go, whose input capacitance its drivers see.
+proc power_recovery::take_back { path deficit late swapped_name frozen_name } {
+  upvar $swapped_name swapped_now
+  upvar $frozen_name frozen
+  set on_path {}
+  set side_loads {}
+  set previous_arrival 0.0
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if { [get_property $pin is_port] } {
-      continue
-    }
-    lappend cells [get_cells -of_objects $pin]
-    if { [get_property $pin direction] == "output" } {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-        lappend cells [get_cells -of_objects $load]
+    set arrival [get_property $point arrival]
+    if { ![get_property $pin is_port] } {
+      set cell [get_cells -of_objects $pin]
+      if { [dict exists $swapped_now [get_full_name $cell]] } {
+        lappend on_path [list $cell [expr { $arrival - $previous_arrival }]]
+      }
+      if { [get_property $pin direction] == "output" } {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          lappend side_loads [get_cells -of_objects $load]
+        }
       }
     }
+    set previous_arrival $arrival
   }
-  return $cells
+
+  set chosen {}
+  if { $late } {
+    set gain 0.0
+    foreach entry [lsort -real -decreasing -index 1 $on_path] {
+      if { $gain >= $deficit } {
+        break
+      }
+      lappend chosen [lindex $entry 0]
+      set gain [expr { $gain + 0.2 * [lindex $entry 1] }]
+    }
+  } else {
+    set chosen [lmap entry $on_path {lindex $entry 0}]
+  }
+  if { [llength $chosen] == 0 } {
+    set chosen $side_loads
+  }
+
+  set count 0
+  foreach cell $chosen {
+    set name [get_full_name $cell]
+    if { [dict exists $swapped_now $name] } {
+      replace_cell $cell [dict get $swapped_now $name]
+      dict unset swapped_now $name
+      dict set frozen $name 1
+      incr count
+    }
+  }
+  return $count
 }
 
 set clock_ports {}
@@ -142,7 +180,7 @@ puts "power recovery: [llength $movable] cells may change, [dict size $port_cell
 # of swapped cells.
 set original [dict create]
 set frozen [dict create]
-foreach guard {120 70 40 20 8} {
+foreach guard {120 70 40 20 12 8 4 2} {
   set swapped_now [dict create]
   foreach cell $movable {
     set name [get_full_name $cell]
@@ -164,22 +202,20 @@ foreach guard {120 70 40 20 8} {
   # Take back swaps on paths below the floor
   set taken_back 0
   for { set round 0 } { $round < 100 } { incr round } {
-    set paths [concat \
-      [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 100000 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay max -to $macro_inputs -slack_max $macro_floor -group_path_count 100000 \
-         -endpoint_path_count 1] \
-      [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1]]
     set reverted 0
-    foreach path $paths {
-      foreach cell [power_recovery::path_cells $path] {
-        set name [get_full_name $cell]
-        if { [dict exists $swapped_now $name] } {
-          replace_cell $cell [dict get $swapped_now $name]
-          dict unset swapped_now $name
-          dict set frozen $name 1
-          incr reverted
-        }
-      }
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      set deficit [expr { $setup_floor - [get_property $path slack] }]
+      incr reverted [power_recovery::take_back $path $deficit 1 swapped_now frozen]
+    }
+    foreach path [find_timing_paths -path_delay max -to $macro_inputs -slack_max $macro_floor \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set deficit [expr { $macro_floor - [get_property $path slack] }]
+      incr reverted [power_recovery::take_back $path $deficit 1 swapped_now frozen]
+    }
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      incr reverted [power_recovery::take_back $path 0 0 swapped_now frozen]
     }
     incr taken_back $reverted
     if { $reverted == 0 } {
