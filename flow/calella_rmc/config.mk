@@ -134,9 +134,14 @@ export LONG_NET_SPAN         = 40
 # buffer that leaves its endpoint under the setup floor at SS is taken out
 # again, so rtx_ready keeps what its setup slack allows.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/late_repair.tcl
-export GRT_HOOK_FILES        = $(FLOW_SCRIPTS)/late_port_hold.tcl
+export GRT_HOOK_FILES        = $(FLOW_SCRIPTS)/late_port_hold.tcl $(FLOW_SCRIPTS)/power_recovery.tcl
 export LATE_PORT_HOLD_MARGIN = 35
 export LATE_PORT_SETUP_FLOOR = 10
+
+# Threshold recovery after the port hold, with the setup margin above and
+# 30 ps more into SRAM and slice pins, as in the slice
+export POWER_RECOVERY_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export POWER_RECOVERY_MACRO_MARGIN = 65
 
 # ------------------------------------------------------------------------------
 # Final report
