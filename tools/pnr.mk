@@ -319,6 +319,7 @@ STAGE_3_3_FILES = $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PLACE_HOOK_
 STAGE_3_4_FILES = $(PRE_RESIZE_TCL)
 STAGE_4_1_FILES = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(dir $(POST_CTS_TCL))clock_head.tcl $(FLOW_SDC_FILE) $(CTS_HOOK_FILES)
 STAGE_5_1_FILES = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_HOOK_FILES)
+STAGE_5_2_FILES = $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
 STAGE_6_FILES   = $(PRE_FINAL_REPORT_TCL)
 
 $(RESULTS_DIR)/1_synth.odb: $(call stamps,$(STAGE_1_FILES))
@@ -331,11 +332,12 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(call stamps,$(STAGE_3_3_FILES))
 $(RESULTS_DIR)/3_4_place_resized.odb: $(call stamps,$(STAGE_3_4_FILES))
 $(RESULTS_DIR)/4_1_cts.odb: $(call stamps,$(STAGE_4_1_FILES))
 $(RESULTS_DIR)/5_1_grt.odb: $(call stamps,$(STAGE_5_1_FILES))
+$(RESULTS_DIR)/5_2_route.odb: $(call stamps,$(STAGE_5_2_FILES))
 $(LOG_DIR)/6_report.log: $(call stamps,$(STAGE_6_FILES))
 
 STAMPED_FILES = $(sort $(STAGE_1_FILES) $(STAGE_2_1_FILES) $(STAGE_2_2_FILES) $(STAGE_2_3_FILES) \
   $(STAGE_2_4_FILES) $(STAGE_3_1_FILES) $(STAGE_3_3_FILES) $(STAGE_3_4_FILES) $(STAGE_4_1_FILES) $(STAGE_5_1_FILES) \
-  $(STAGE_6_FILES))
+  $(STAGE_5_2_FILES) $(STAGE_6_FILES))
 $(foreach file,$(STAMPED_FILES),$(eval $(call content_stamp,$(file))))
 
 # Never a file: the stamps check their content on every call
