@@ -133,15 +133,19 @@ export LONG_NET_SPAN         = 40
 # at 5.4 ps there, and the flat timing reads 1.5 ps below sign-off. A
 # buffer that leaves its endpoint under the setup floor at SS is taken out
 # again, so rtx_ready keeps what its setup slack allows.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/late_repair.tcl
-export GRT_HOOK_FILES        = $(FLOW_SCRIPTS)/late_port_hold.tcl $(FLOW_SCRIPTS)/power_recovery.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/late_port_hold.tcl
 export LATE_PORT_HOLD_MARGIN = 35
 export LATE_PORT_SETUP_FLOOR = 10
 
-# Threshold recovery after the port hold, with the setup margin above and
-# 30 ps more into SRAM and slice pins, as in the slice
+# Threshold recovery on the routed top, as in the slice, with the setup
+# margin above and 30 ps more into SRAM and slice pins. Run at global route
+# after the port hold, it left the routed top 2.6 ps short of setup, since
+# detailed routing took back more than the floor kept.
+export POST_DETAIL_ROUTE_TCL       = $(FLOW_SCRIPTS)/power_recovery.tcl
+export POWER_RECOVERY_ROUTED       = 1
 export POWER_RECOVERY_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export POWER_RECOVERY_MACRO_MARGIN = 65
+export POWER_RECOVERY_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 
 # ------------------------------------------------------------------------------
 # Final report

@@ -97,8 +97,14 @@ export LONG_NET_SPAN         = 40
 
 # Threshold recovery after the last repair. The repairs leave many SLVT
 # cells on paths with slack to spare, and the slice's idle power is mostly
-# leakage. Paths into the SRAM pins lost up to 30 ps from global to
-# detailed routing, so they keep 30 ps more.
-export POST_GLOBAL_ROUTE_TCL       = $(FLOW_SCRIPTS)/power_recovery.tcl
+# leakage. It runs on the routed slice, so that the routes, and with them
+# the timing of the port paths that the top's views carry, stay as the
+# repairs left them. Recovered at global route, the slice was routed again
+# and its views moved enough to reopen the top's port hold. Paths into the
+# SRAM pins keep 30 ps more, as they lost that much from global to detailed
+# routing on the first recovered layouts.
+export POST_DETAIL_ROUTE_TCL       = $(FLOW_SCRIPTS)/power_recovery.tcl
+export POWER_RECOVERY_ROUTED       = 1
 export POWER_RECOVERY_SETUP_MARGIN = 20
 export POWER_RECOVERY_MACRO_MARGIN = 50
+export POWER_RECOVERY_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)

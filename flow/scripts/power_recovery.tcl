@@ -7,7 +7,7 @@ namespace eval power_recovery {}
 set block [ord::get_db_block]
 set setup_margin $::env(POWER_RECOVERY_SETUP_MARGIN)
 set macro_margin $::env(POWER_RECOVERY_MACRO_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(POWER_RECOVERY_HOLD_MARGIN)
 
 # ------------------------------------------------------------------------------
 # Slack before
@@ -30,7 +30,18 @@ proc power_recovery::worst_to { pins } {
   return $slack
 }
 
-estimate_parasitics -global_routing
+# After detailed routing the swaps are timed on the extracted wires, and the
+# routes stay as they are, since flavors share a footprint and pins.
+set routed [expr { [info exists ::env(POWER_RECOVERY_ROUTED)] && $::env(POWER_RECOVERY_ROUTED) }]
+if { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) power_recovery.spef]
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -global_routing
+}
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set macro_before [power_recovery::worst_to $macro_inputs]
@@ -131,6 +142,27 @@ proc power_recovery::take_back { path deficit late swapped_name frozen_name } {
   return $count
 }
 
+# Swapped cells that drive a net with a slew violation
+proc power_recovery::slew_drivers { block } {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set names {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach term [[$iterm getNet] getITerms] {
+      if { [$term isOutputSignal] } {
+        lappend names [[$term getInst] getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -223,9 +255,29 @@ foreach guard {120 70 40 20 12 8 4 2} {
     }
   }
 
+  # Take back swaps that drive a net past its slew limit
+  for { set slew_round 0 } { $slew_round < 20 } { incr slew_round } {
+    if { [sta::max_slew_violation_count] <= $slew_before } {
+      break
+    }
+    set reverted 0
+    foreach name [power_recovery::slew_drivers $block] {
+      if { [dict exists $swapped_now $name] } {
+        replace_cell [lindex [dict get $original $name] 0] [dict get $swapped_now $name]
+        dict unset swapped_now $name
+        dict set frozen $name 1
+        incr reverted
+      }
+    }
+    incr taken_back $reverted
+    if { $reverted == 0 } {
+      break
+    }
+  }
+
   # A pass that still leaves a path below the floor is taken back whole
   if { [worst_slack -max] < $setup_floor || [power_recovery::worst_to $macro_inputs] < $macro_floor
-       || [worst_slack -min] < $hold_floor } {
+       || [worst_slack -min] < $hold_floor || [sta::max_slew_violation_count] > $slew_before } {
     dict for {name master} $swapped_now {
       replace_cell [lindex [dict get $original $name] 0] $master
       dict set frozen $name 1
@@ -241,14 +293,18 @@ foreach guard {120 70 40 20 12 8 4 2} {
 # ------------------------------------------------------------------------------
 # Flavors share a footprint and pins, so placement stays legal. The
 # incremental route only confirms the guides.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_power_recovery.rpt
+if { !$routed } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_power_recovery.rpt
+}
 
 # ------------------------------------------------------------------------------
 # Slack after
 # ------------------------------------------------------------------------------
-estimate_parasitics -global_routing
+if { !$routed } {
+  estimate_parasitics -global_routing
+}
 set setup_after [worst_slack -max]
 set macro_after [power_recovery::worst_to $macro_inputs]
 set hold_after [worst_slack -min]
