@@ -102,7 +102,14 @@ export POST_CTS_TCL            = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_HOOK_FILES          = $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/root_trim.tcl \
                                  $(FLOW_SCRIPTS)/cts_finish.tcl $(FLOW_SCRIPTS)/port_hold.tcl
-export PORT_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
+# Port hold buffers are SLVT. A port path's setup at SS and its hold with an
+# ideal edge at FF leave a narrow window on rtx_ready, since the derates
+# count on the reference register's and the capture register's whole clock
+# paths. On the routed top, a BUFx2 in RVT cost 26 ps of setup at SS for
+# 12 ps of hold at FF, one in SLVT 16 ps for 9 ps: four RVT buffers left
+# rtx_valid at -6.9 ps of setup and +12.7 ps of hold, and the same four in
+# SLVT +32.9 ps and +1.1 ps, as sign-off times it.
+export PORT_HOLD_BUFFER        = BUFx2_ASAP7_75t_SL
 # Hold slack that port paths keep after the tree. The setup repair at global
 # route took 32 ps of it back on rtx_ready in release 1.1.
 export PORT_HOLD_MARGIN        = 35
@@ -136,6 +143,16 @@ export LONG_NET_SPAN         = 40
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/late_port_hold.tcl
 export LATE_PORT_HOLD_MARGIN = 35
 export LATE_PORT_SETUP_FLOOR = 10
+# Behind rtx_output's clock gate the global-route estimate read the port
+# paths' setup 27 to 29 ps better than the routed layout's extraction on
+# two routed tops (rtx_valid 21.1 and 10.2 ps against -6.9 and -18.6 ps as
+# sign-off times it, skid_valid 13.8 against -13.6, the gates' enables 31.2
+# against 4.3), since it puts that branch's clock late against the port
+# budgets' reference register. Behind the ring registers' gate it read the
+# same (count_retransmit 28.2 against 28.7 ps). Those endpoints' floor takes
+# the difference.
+export LATE_PORT_SLOW_GATES     = u_rtx_output.u_clock_gate.u_gate
+export LATE_PORT_SLOW_ALLOWANCE = 28
 
 # Threshold recovery on the routed top, as in the slice, with the setup
 # margin above and 30 ps more into SRAM and slice pins. Run at global route

@@ -6,10 +6,9 @@
 # the port paths: it removes hold buffers from port nets and sizes their
 # gates up. This step runs after it and puts a buffer in front of each
 # register pin that a port reaches with less than the margin, as the flow
-# times it with the driver. A buffer that leaves its endpoint under the
+# times it with the driver. A buffer that leaves its endpoint under its
 # setup floor is taken out again, and that pin is left as it is.
 set margin [expr { $::env(LATE_PORT_HOLD_MARGIN) }]
-set setup_floor [expr { $::env(LATE_PORT_SETUP_FLOOR) }]
 set buffer_cell $::env(PORT_HOLD_BUFFER)
 
 proc late_port_hold_pins { margin } {
@@ -31,6 +30,49 @@ proc late_port_hold_pins { margin } {
 # find_timing_paths returns for a pin can come from a reset's max_delay group.
 proc late_setup_slack { pin_name } {
   return [get_property [get_pins $pin_name] slack_max]
+}
+
+# The first clock gate upstream of an endpoint's clock pin, through the
+# tree's buffers and inverters, or an empty string.
+proc late_port_clock_gate { pin_name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+  set iterm [$inst findITerm CLK]
+  for { set depth 0 } { $depth < 32 && $iterm != "NULL" } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+        break
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set driver_inst [$driver getInst]
+    if { [string match ICG* [[$driver_inst getMaster] getName]] } {
+      return [$driver_inst getName]
+    }
+    set iterm [$driver_inst findITerm A]
+  }
+  return ""
+}
+
+# Setup floor of an endpoint. Behind the gates in LATE_PORT_SLOW_GATES the
+# global-route estimate puts the capture clock later against the port
+# budgets' reference register than the routed layout's extraction does, so
+# the floor there takes LATE_PORT_SLOW_ALLOWANCE more.
+proc late_setup_floor { pin_name } {
+  set floor [expr { $::env(LATE_PORT_SETUP_FLOOR) }]
+  if { [info exists ::env(LATE_PORT_SLOW_GATES)]
+       && [late_port_clock_gate $pin_name] in $::env(LATE_PORT_SLOW_GATES) } {
+    set floor [expr { $floor + $::env(LATE_PORT_SLOW_ALLOWANCE) }]
+  }
+  return $floor
 }
 
 proc late_worst_input_hold {} {
@@ -74,7 +116,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   set undo {}
   dict for {pin_name buffer} $buffers {
     set setup [late_setup_slack $pin_name]
-    if { $setup < $setup_floor } {
+    if { $setup < [late_setup_floor $pin_name] } {
       lappend undo $buffer
       lappend no_room $pin_name
       puts [format "late port hold: %s left, setup %.1f ps with a buffer" $pin_name $setup]
