@@ -350,11 +350,13 @@ signoff-calella_rmc_eco: calella_rmc_eco-final sources-current
 # The main figures of every level, from one whole sign-off run a level on
 # the release's final inputs, go into runs/signoff.csv before the design
 # commit. The release's own run then compares with them, and never records.
+# A level that ends OPEN or FAIL still records, and the next level runs; the
+# target fails at the end if any run did not pass, so its verdicts show.
 .PHONY: record
 record: $(SIGNOFF_INPUTS) sources-current
-	$(SIGNOFF) run signoff/rmc_slice.toml -j $(SIGNOFF_J) --record
-	$(SIGNOFF) run signoff/calella_rmc.toml -j $(SIGNOFF_J) --record
-	$(SIGNOFF) run signoff/calella_rmc_eco.toml -j $(SIGNOFF_J) --record
+	status=0; for level in rmc_slice calella_rmc calella_rmc_eco; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_J) --record || status=1; \
+	done; exit $$status
 
 # The project's own checks of the ECO layout, in a folder of their own
 ECO_CHECKS = TOP_RESULTS=$(ECO_RESULTS) CHECK_DIR=build/checks/eco
