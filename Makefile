@@ -294,6 +294,7 @@ DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff $(VERDICTS) $(addprefix signoff-,$(LEVELS))
 signoff: $(VERDICTS)
+	-@sha1sum $(JUDGED_FILES) > $(JUDGED_SUMS)
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  verdict=$$(cat $(VERDICT_DIR)/$$step 2>/dev/null); \
@@ -382,6 +383,32 @@ check-ir-eco: calella_rmc_eco-final
 ECO_BASE_FILES  ?= build/calella_rmc/final.def build/calella_rmc/final.gds $(calella_rmc_RESULTS)/6_final.v
 ECO_FINAL_FILES ?= build/calella_rmc_eco/final.def build/calella_rmc_eco/final.gds $(ECO_RESULTS)/6_final.v
 
+# Files that the sign-off runs judge. make signoff writes their checksums
+# when its steps are done; make check-judged, run after make views, make
+# model and make pictures, fails if any of them changed since, so that no
+# later step rewrites what the runs judged.
+JUDGED_FILES = $(foreach level,rmc_slice calella_rmc,build/synth/$(level)/synth.v) \
+               $(foreach level,rmc_slice calella_rmc calella_rmc_eco,build/$(level)/final.def build/$(level)/final.gds) \
+               $(addprefix $(rmc_slice_RESULTS)/rmc_slice,.lef _slow.lib _typical.lib _fast.lib)
+JUDGED_SUMS ?= $(VERDICT_DIR)/judged.sha1
+
+.PHONY: check-judged check-judged-case
+check-judged:
+	@[ -s $(JUDGED_SUMS) ] || { echo "FAIL judged: no checksums in $(JUDGED_SUMS); run make signoff first"; exit 1; }
+	@sha1sum --quiet -c $(JUDGED_SUMS) || { echo "FAIL judged: a file that sign-off judged changed after its run"; exit 1; }
+	@echo "PASS judged: $$(wc -l < $(JUDGED_SUMS)) files as the sign-off runs judged them"
+
+# The check must fail on a changed checksum and on a missing list
+check-judged-case:
+	@mkdir -p $(CASE_OUT)/judged
+	printf '%040d  Makefile\n' 0 > $(CASE_OUT)/judged/changed.sha1
+	! $(MAKE) --no-print-directory check-judged JUDGED_SUMS=$(CASE_OUT)/judged/changed.sha1 > $(CASE_OUT)/judged/changed.log 2>&1
+	grep -q '^FAIL judged: a file' $(CASE_OUT)/judged/changed.log
+	! $(MAKE) --no-print-directory check-judged JUDGED_SUMS=$(CASE_OUT)/judged/missing.sha1 > $(CASE_OUT)/judged/missing.log 2>&1
+	grep -q '^FAIL judged: no checksums' $(CASE_OUT)/judged/missing.log
+	sha1sum Makefile > $(CASE_OUT)/judged/same.sha1
+	$(MAKE) --no-print-directory check-judged JUDGED_SUMS=$(CASE_OUT)/judged/same.sha1 | grep -q '^PASS judged'
+
 .PHONY: check-eco-unchanged check-eco-unchanged-case
 check-eco-unchanged: calella_rmc_eco-final
 	@set -- $(ECO_FINAL_FILES); for base in $(ECO_BASE_FILES); do \
@@ -438,5 +465,5 @@ equivalence-eco: calella_rmc_eco-final
 # ----------------------------------------------------------------------------
 .PHONY: ci
 ci: docs flow-gate-case pictures-case function sim-counter early floorplan-check floorplan-check-case \
-    flow-gate equivalence equivalence-eco check-eco-unchanged-case
+    flow-gate equivalence equivalence-eco check-eco-unchanged-case check-judged-case
 	@echo "CI PASS"
