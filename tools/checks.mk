@@ -182,6 +182,17 @@ check-power: $(CHECK_DIR)/power/idle.vcd $(CHECK_DIR)/power/workload.vcd
 	  IDLE_ACTIVITY=$(CHECK_DIR)/power/idle.vcd FULL_ACTIVITY=$(CHECK_DIR)/power/workload.vcd \
 	  $(TIMER) scripts/power_ratio.tcl
 
+# Power of each leaf instance of the top and of one slice, for the run
+# records' tables by instance group, part of the clock tree and threshold
+# class (scripts/power_groups.py sums them). Not a check: the figures that
+# are judged are check-power's.
+.PHONY: power-groups
+power-groups: $(CHECK_DIR)/power/idle.vcd $(CHECK_DIR)/power/workload.vcd
+	env $(FLAT_INPUTS) CHECK_CORNER=TT SIGNOFF_MODE=func CHECK_SDC=$(TOP_SDC) \
+	  ACTIVITY_SCOPE=calella_rmc_tb/dut GROUPS_OUT=$(CHECK_DIR)/power/groups.tsv \
+	  IDLE_ACTIVITY=$(CHECK_DIR)/power/idle.vcd FULL_ACTIVITY=$(CHECK_DIR)/power/workload.vcd \
+	  $(TIMER) scripts/power_groups.tcl
+
 # ----------------------------------------------------------------------------
 # Static IR drop of the top, each slice's load spread over its width
 # ----------------------------------------------------------------------------
