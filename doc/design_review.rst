@@ -452,3 +452,82 @@ release 1.2 or stays open with its figure.
      - ``+test=backpressure`` (case ``full_table_wait``),
        ``+test=core_reset``, ``tb/rmc_counter_tb.sv``,
        ``make bench-mutant``
+
+7. Review of release 1.2
+========================
+
+The review of release 1.2 raised the findings below. Each is fixed in
+release 1.3 or stays open with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The release run did not give the release's verdicts. The ECO level
+       failed ``record``, since its rows came from a run of some checks
+       only, and its repeat failed ``levels``, since ``make views`` and
+       ``make pictures`` had merged the slice's GDS again with only its
+       date fields changed.
+     - serious
+     - ``make record`` writes every level's rows from one whole sign-off
+       run on the final inputs before the design commit, and ``make
+       signoff`` never records. A merged GDS gets fixed dates, a merge runs
+       only when its inputs' content changed, and the final DEF, GDS and
+       the slice's views are copied only when their content differs. ``make
+       signoff`` keeps the checksums of every file that its runs judge, and
+       ``make check-judged`` fails if a later step changed one.
+     - ``make record``; ``make check-judged`` after ``make views``, ``make
+       model`` and ``make pictures``, with its failure case
+       ``check-judged-case`` in ``make ci``; ``runs/21_release_1_3.rst``
+   * - 2
+     - The slice's SLVT share doubled (11.64 % to 22.74 %) and its idle
+       ratio rose by about 2 points, untraced.
+     - serious
+     - Traced in the run record: the global-route repair of 1.2 changed
+       21,238 cells' threshold against 39,852 in 1.1, and the slice's
+       repair after the tree started from -297 ps on 1,352 endpoints, 1,128
+       of them the lanes' update registers and two the scan outputs, so the
+       scan budgets are not its cause and the port constraints stay as
+       they are. A power recovery step after the last repair, on the routed
+       layout of each level, moves cells to a higher threshold voltage where
+       the slack allows, with the setup, macro-pin and hold margins that
+       sign-off needs.
+     - ``flow/scripts/power_recovery.tcl`` in each level's route stage;
+       ``make check-vt``; ``make check-power``; ``runs/21_release_1_3.rst``
+   * - 3
+     - The flat timing read input hold 1 to 6 ps above sign-off on the
+       flow's extraction, and the views' SDC kept the port budgets'
+       reference register chosen at SS, 2 to 4 ps optimistic at FF.
+     - moderate
+     - The flat scenes read each level's parasitics extracted from its
+       final DEF with the kit's rules, as the ECO's timing does. The
+       hand-off SDC is written per mode and corner, each in a session of
+       its corner, so that each corner's budgets count from that corner's
+       reference register.
+     - ``make check-flat-timing-base``, ``make check-flat-timing-eco``;
+       ``make views`` and ``make check-views``; ``runs/21_release_1_3.rst``
+   * - 4
+     - The input hold fix lived in the ECO, not in the base.
+     - serious
+     - The base repairs port hold again after the global-route repair.
+       Its hold buffers are SLVT, which cost less setup at SS for their
+       hold at FF, and behind ``rtx_output``'s clock gate the setup floor
+       allows for the global-route estimate's late clock. The ECO stage
+       runs on the new base in ``make signoff`` and leaves it unchanged
+       when every input holds by its target.
+     - all sixteen scenes of ``make check-flat-timing-base``; the ECO
+       stage's sessions; ``make check-views``; ``make check-eco-unchanged``
+   * - 5
+     - Stale lines: the ECO's sign-off configuration spoke of spare delay
+       cells and of an estimated slice power beside its measured figure.
+     - minor
+     - The configurations, scripts and documents that 1.2 touched were
+       read for such lines and corrected.
+     - ``signoff/calella_rmc_eco.toml``, ``flow/calella_rmc/config.mk``,
+       ``doc/integration.rst``, ``runs/20_release_1_2.rst``
