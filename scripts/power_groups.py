@@ -16,9 +16,9 @@ instance is, in this order:
 * unnamed logic: other cells whose names synthesis made up (``_1234_``);
 * top-level registers and logic: the rest.
 
-Two more tables follow for the top: its clock cells by part of the tree
-(trunk, root gates, free branch and gates, gated), as power_groups.tcl
-places them, and every top cell's leakage by threshold class.
+More tables follow: the top's clock cells by part of the tree (trunk, root
+gates, free branch and gates, gated), as power_groups.tcl places them, and
+each level's leakage by threshold class.
 
 Usage: power_groups.py LABEL=FILE [LABEL=FILE ...]
 """
@@ -90,15 +90,15 @@ def read_list(path):
             group = group_of(row["level"], row["instance"], row["cell"], clock)
             sums[(row["level"], group)][0] += idle * 1e3
             sums[(row["level"], group)][1] += full * 1e3
-            if row["level"] == "calella_rmc":
-                if row["part"] != "-":
-                    sums[("tree", row["part"])][0] += idle * 1e3
-                    sums[("tree", row["part"])][1] += full * 1e3
-                vt = THRESHOLD.search(row["cell"])
-                if not vt:
-                    sys.exit(f"power_groups.py: {path} line {rows.line_num} has no threshold class")
-                sums[("leakage", THRESHOLD_NAMES[vt.group(1)])][0] += leakage * 1e3
-                sums[("leakage", THRESHOLD_NAMES[vt.group(1)])][1] += leakage * 1e3
+            if row["level"] == "calella_rmc" and row["part"] != "-":
+                sums[("tree", row["part"])][0] += idle * 1e3
+                sums[("tree", row["part"])][1] += full * 1e3
+            vt = THRESHOLD.search(row["cell"])
+            if not vt:
+                sys.exit(f"power_groups.py: {path} line {rows.line_num} has no threshold class")
+            key = ("leakage " + row["level"], THRESHOLD_NAMES[vt.group(1)])
+            sums[key][0] += leakage * 1e3
+            sums[key][1] += leakage * 1e3
             count += 1
     if count == 0:
         sys.exit(f"power_groups.py: {path} holds no instances")
@@ -128,7 +128,7 @@ def table(level, layouts, ratio_row=True):
         idle = sum(value[0] for key, value in sums.items() if key[0] == level)
         full = sum(value[1] for key, value in sums.items() if key[0] == level)
         total += [f"{idle:.3f}", f"{full:.3f}"]
-        ratio += [f"{100 * idle / full:.2f} %", ""]
+        ratio += [f"{100 * idle / full:.2f} %" if full > 0 else "n/a", ""]
     rows += [total, ratio] if ratio_row else [total]
     widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -155,8 +155,10 @@ def main(arguments):
     print("calella_rmc clock cells by part of the tree (mW)\n")
     print(table("tree", layouts, ratio_row=False))
     print()
-    print("calella_rmc leakage by threshold class (mW)\n")
-    print(table("leakage", layouts, ratio_row=False))
+    for level in ("calella_rmc", "rmc_slice"):
+        print(f"{level} leakage by threshold class (mW)\n")
+        print(table("leakage " + level, layouts, ratio_row=False))
+        print()
 
 
 if __name__ == "__main__":
