@@ -252,22 +252,26 @@ fakeram_256x64      4        1.5 mW      6 mW
 fakeram7_2048x39    1        2 mW        2 mW
 ==================  =======  ==========  ==========
 
-The idle-to-full cell power from the project's power check in the release
-run of 1.2, at TT with the activity of the bench's idle and workload runs,
-is given below, with release 1.1 for comparison. The block figure sums the
-top and its four slices.
+The idle-to-full cell power from the project's power check on the layouts
+of release 1.3, at TT with the activity of the bench's idle and workload
+runs, is given below, with release 1.2 for comparison
+(``runs/21_release_1_3.rst``, section 4). The block figure sums the top and
+its four slices.
 
 =================  ==================  ==================  ==================
-Level              Idle                Full                Ratio (1.1)
+Level              Idle                Full                Ratio (1.2)
 =================  ==================  ==================  ==================
-top                1.141 mW            6.837 mW            16.68 % (16.45 %)
-each slice         0.192 to 0.204 mW   2.343 to 2.413 mW   8.18 to 8.46 %
-                                                           (6.38 to 6.57 %)
-whole block        1.934 mW            16.385 mW           11.80 % (10.71 %)
+top                1.124 mW            6.810 mW            16.51 % (16.68 %)
+each slice         0.141 to 0.150 mW   2.279 to 2.348 mW   6.18 to 6.38 %
+                                                           (8.18 to 8.46 %)
+whole block        1.706 mW            16.106 mW           10.59 % (11.80 %)
 =================  ==================  ==================  ==================
 
-The slices' idle power rose from 1.1 with the layout that the spare cells
-changed, which was not traced.
+The slices' idle power rose in 1.2 with SLVT cells that the repairs left on
+paths with slack to spare; release 1.3 moves cells back to a higher
+threshold after the last repair at both levels, which took the slice's
+SLVT share from 22.74 to 12.12 % and its leakage at TT from about 175 to
+81 uW.
 
 While idle, the slices' trunk gates hold each slice's whole clock, so a
 slice draws little beyond leakage, and the top's clock tree runs only on its
@@ -307,9 +311,23 @@ ring period from the pin and have no hold check. ``test_mode`` and
 
 Every data input holds with an ideal edge at the port, with the hold
 uncertainty in, by at least 5 ps, so the block's input hold does not rest on
-the chip's driver. The metal-only ECO of release 1.2 (section 9) adds the
-delay where the base layout fell short. The figures of the release run are
-listed below, in ps, for the worst input at FF aged.
+the chip's driver. Since release 1.3 the base layout holds it by itself: the
+flow repairs port hold again after the last setup repair, with SLVT hold
+buffers, and the metal-only ECO stage (section 9) leaves the base unchanged
+when every input holds by its 8 ps target. The figures of release 1.3's
+layouts are listed below, in ps, for the worst input at FF aged
+(``runs/21_release_1_3.rst``, section 6); the ECO layout equals the base.
+
+=====================================  ==========
+Measure                                Base = ECO
+=====================================  ==========
+sign-off's timing, ideal edge,         +8.42
+worst input (the ECO stage's session)
+flat timing over both levels, ideal    +6.0
+edge, worst input
+=====================================  ==========
+
+The figures of release 1.2 follow for comparison.
 
 =====================================  ==========  ==========
 Measure                                Base        ECO
@@ -335,11 +353,12 @@ No requirement on the chip's driver remains.
 The flow repairs port paths to a hold margin after the clock tree, and the
 setup repair at global route can take most of it back: on ``rtx_ready`` it
 took 32 ps in release 1.1 by removing hold buffers from the port's net and
-sizing the path's gates up. The next full layout should repair port hold
-again after the last setup repair, measure it with an ideal edge on an
-extraction with the kit's rules, and keep about 17 ps of flow margin
-(5 ps, 8 ps for the ideal edge and 3.6 ps for the flow's extraction) where
-it measures with the driver and its own extraction.
+sizing the path's gates up. Release 1.3 repairs port hold again after the
+last setup repair and judges it with an ideal edge on the kit's
+extraction in the ECO stage's session. Its window is narrow on
+``rtx_ready``, because the derates count on both registers' whole clock
+paths: a hold buffer in RVT cost 26 ps of setup at SS for 12 ps of hold at
+FF, one in SLVT 16 ps for 9 ps, so the hold buffers are SLVT.
 
 8. Hand-off Views
 =================
@@ -367,14 +386,18 @@ File                        Content
 ``LEVEL.lef``               abstract, pins and full-die obstructions
 ``LEVEL.v``                 routed netlist, proven equal to the RTL
 ``LEVEL.spef``              parasitics of the final layout
-``LEVEL_MODE.sdc``          constraints of each mode: func, func_fresh,
-                            shift and shift_fresh
+``LEVEL_MODE_CORNER.sdc``   constraints of each mode (func, func_fresh,
+                            shift and shift_fresh) at each corner (ss, ff,
+                            tt)
 ``LEVEL_CORNER.lib``        timing view of each corner (section 8.3)
 ==========================  ===============================================
 
 The SDC files are written from the level's constraints with every helper
-resolved, so they name only ports, pins and clocks. Their port delays refer
-to the register whose clock arrival lies nearest the mean at SS.
+resolved, so they name only ports, pins and clocks, one for each mode and
+corner (``LEVEL_MODE_ss.sdc``, ``_ff`` and ``_tt``), each in a session of
+its corner. Their port delays refer to the register whose clock arrival lies
+nearest the mean at that corner, so each corner's budgets count from that
+corner's reference register.
 
 8.3 Timing views
 ----------------
@@ -483,7 +506,7 @@ variant ``eco`` in ``build/calella_rmc_eco``. ``make eco`` runs it after
 the base's layout, and it is redone only when the content of one of its
 inputs changes.
 
-The ECO of release 1.2 adds hold delay on input paths. Each round times the
+The ECO stage adds hold delay on input paths. Each round times the
 current layout in openroad at FF with an ideal edge at the data inputs, on
 an extraction with the kit's rules and the SDC sourced on that extraction,
 which is how the sign-off command times it. Every input path under the
@@ -498,9 +521,13 @@ again, with the base's layer settings.
 Sessions at SS and FF on the result must show no negative slack and no
 input under the minimum.
 
+On release 1.3's base the stage's first round found no input under the
+target (worst +8.42 ps at ``rtx_ready``) and left the layout unchanged, so
+the ECO layout's DEF, GDS and netlist equal the base's.
+
 A functional change would be kept as a patch to the RTL and the testbench
 in ``eco/``, applied by make to a copy, and synthesized into the ECO's
-netlist. Release 1.2's ECO changes no logic, so the stage has no such step
+netlist. The ECO changes no logic, so the stage has no such step
 and the ECO's configuration reads the base's RTL and synthesized netlist.
 
 9.3 Checks of an ECO
@@ -511,7 +538,12 @@ The ECO layout has its own sign-off configuration,
 name. Its ``[frozen]`` table compares the ECO's DEF with the base's routed
 DEF and keeps the base layers (every cell in its place, fill included),
 placement, the clock tree, the logic up to buffers, the ports, the pin
-shapes, the pin order and the outline. ``make signoff`` runs it after the
+shapes, the pin order and the outline. The sign-off command refuses that
+check when the ECO left the base unchanged (``frozen.start is the final
+layout itself``), as on release 1.3; the row ``calella_rmc_eco:frozen`` of
+``signoff/pending`` keeps it open as a fault of the command, and ``make
+check-eco-unchanged``, which compares the ECO's DEF, GDS and routed netlist
+byte for byte with the base's, stands in. ``make signoff`` runs it after the
 base's run, with the flat timing over both levels (section 7) and the IR
 check of the ECO layout. CI builds the ECO through detailed routing, holds
 its router report and slack to the pending list and proves its netlist
@@ -527,24 +559,22 @@ figure and the run that gave it.
 ==========================  =====================================  ==================
 Item                        Figure                                 Run
 ==========================  =====================================  ==================
-top IR drop, sign-off       4.67 % VSS, 4.22 % VDD against 1.5 %   release run, base
-command                     at the base and at the ECO.            and ECO sign-off
-                            A fault of the command, with the own
-                            check at 1.136 % standing in
-idle-to-full cell power     top 16.68 % against 15 %, after four   release run,
-at the top                  attempts; the slices meet it (8.46 %)  make check-power
-surviving mutants           top 2 of 30 and 3 of 20 in control:    release run,
-                            four caught only by RTL checks that    sign-off mutants
-                            the draw leaves out, and the CREDITS
-                            carry only by the counter's own bench
-ECO top verdict             ``record`` failed in the first run     release run and
-                            and ``levels`` in the second; OPEN on  its repeats
-                            ``ir`` alone in the third
-DRC coverage                the kit's deck on a sample of each     release run
-                            die's 10 um windows
-timing views                delay arcs without derates, the        section 8.3
+top IR drop, sign-off       @IR_FIG@                               record run of
+command                     A fault of the command, with the own   release 1.3
+                            check standing in
+ECO level's frozen check,   refused on an ECO that leaves the      record run of
+sign-off command            base unchanged; the byte comparison    release 1.3
+                            of make check-eco-unchanged stands in
+idle-to-full cell power     top 16.51 % against 15 %, after five   make check-power
+at the top                  attempts; the slices meet it (6.38 %)  on release 1.3's
+                                                                   layouts
+surviving mutants           @MUT_FIG@                              record run of
+                                                                   release 1.3
+release run                 release 1.3's ``make signoff`` from    not run
+                            an empty build folder has not run
+DRC coverage                the kit's deck on a sample of each     record run of
+                            die's 10 um windows                    release 1.3
+timing views                delay arcs without derates, and the    section 8.3
                             exceptions with -through or -to left
-                            out, and the port budgets' reference
-                            register chosen at SS (2 to 4 ps
-                            optimistic for input hold at FF)
+                            out
 ==========================  =====================================  ==================
