@@ -110,13 +110,20 @@ $(addprefix flow-gate-,$(LEVELS)): flow-gate-%: %-final
 	  --drc build/$*/reports/asap7/$*/base/5_route_drc.rpt \
 	  --def build/$*/final.def --lefs "$($*_LEFS)"
 
-# The ECO's router report is that of its last round
+# The ECO's router report is that of its last round. An ECO that left the
+# base unchanged routed nothing, and its layout, equal to the base's DEF,
+# carries the base's router report; a missing report fails otherwise.
+ECO_DRC_REPORT = build/calella_rmc_eco/work/eco_route_drc.rpt
 .PHONY: flow-gate-calella_rmc_eco
 flow-gate: flow-gate-calella_rmc_eco
 flow-gate-calella_rmc_eco: calella_rmc_eco-final
+	drc=$(ECO_DRC_REPORT); \
+	if [ ! -e $$drc ] && cmp -s build/calella_rmc_eco/final.def build/calella_rmc/final.def; then \
+	  drc=build/calella_rmc/reports/asap7/calella_rmc/base/5_route_drc.rpt; echo "ECO left the base unchanged: its router report is the base's"; \
+	fi; \
 	python3 scripts/flow_gate.py --level calella_rmc_eco --pending signoff/pending \
 	  --finish build/calella_rmc_eco/reports/asap7/calella_rmc/eco/6_finish.rpt \
-	  --drc build/calella_rmc_eco/work/eco_route_drc.rpt \
+	  --drc $$drc \
 	  --def build/calella_rmc_eco/final.def --lefs "$(calella_rmc_LEFS)"
 
 # The gate must fail on a layout with a bad figure of each kind
