@@ -482,9 +482,10 @@ release 1.3 or stays open with its figure.
        the slice's views are copied only when their content differs. ``make
        signoff`` keeps the checksums of every file that its runs judge, and
        ``make check-judged`` fails if a later step changed one.
-     - ``make record``; ``make check-judged`` after ``make views``, ``make
-       model`` and ``make pictures``, with its failure case
-       ``check-judged-case`` in ``make ci``; ``runs/21_release_1_3.rst``
+     - ``make record`` (``runs/21_release_1_3.rst``); failure case
+       ``check-judged-case`` in ``make ci``; ``make check-judged`` after
+       ``make views``, ``make model`` and ``make pictures`` in the release
+       run, which has not run yet
    * - 2
      - The slice's SLVT share doubled (11.64 % to 22.74 %) and its idle
        ratio rose by about 2 points, untraced.
@@ -522,7 +523,8 @@ release 1.3 or stays open with its figure.
        runs on the new base in ``make signoff`` and leaves it unchanged
        when every input holds by its target.
      - all sixteen scenes of ``make check-flat-timing-base``; the ECO
-       stage's sessions; ``make check-views``; ``make check-eco-unchanged``
+       stage's sessions; ``make check-eco-unchanged``;
+       ``runs/21_release_1_3.rst``, section 6
    * - 5
      - Stale lines: the ECO's sign-off configuration spoke of spare delay
        cells and of an estimated slice power beside its measured figure.

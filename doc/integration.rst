@@ -13,16 +13,19 @@ M9. Its function, ports and registers are given in the specification and in
 the interface description, and this note covers what the chip needs to
 place, clock, power, test and time it.
 
-The block is not signed off. The slice passed the sign-off command's full
-run, and the base top passed every check of it but its IR drop, which is
-open as a fault of the command (section 10). The ECO top, which is handed
-off, passed the same checks and its frozen check and ends open on its IR
-drop alike, in a run after two that each failed one check of the project's
-process (section 10). All figures below come from the release
-run of release 1.2 (design commit 77a2620, ``runs/20_release_1_2.rst``;
-layouts s10 of the slice, t20 of the base top and e01 of the ECO top)
-unless a section names another run. Figures that rest on the
-typical-only SRAM models are estimates.
+The block is not signed off. In the record run of release 1.3 the slice
+passed the sign-off command's full run, and the base top passed every check
+of it but its IR drop, which is open as a fault of the command (section
+10). The ECO stage left the base unchanged, so the ECO top, which is handed
+off, equals the base; it ends open on its IR drop and on its frozen check,
+which the command refuses on an unchanged layout. Release 1.3's release run
+from an empty build folder has not run. Figures marked as release 1.3's come
+from its record run and the checks on the same build
+(``runs/21_release_1_3.rst``; layouts s11 of the slice, t21 of the base top
+and e02 of the ECO top); the others, the views' figures among them, come
+from the release run of release 1.2 (design commit 77a2620,
+``runs/20_release_1_2.rst``) unless a section names another run. Figures
+that rest on the typical-only SRAM models are estimates.
 
 2. Outline, Pins and Layers
 ===========================
@@ -270,8 +273,7 @@ whole block        1.706 mW            16.106 mW           10.59 % (11.80 %)
 The slices' idle power rose in 1.2 with SLVT cells that the repairs left on
 paths with slack to spare; release 1.3 moves cells back to a higher
 threshold after the last repair at both levels, which took the slice's
-SLVT share from 22.74 to 12.12 % and its leakage at TT from about 175 to
-81 uW.
+SLVT share from 22.74 to 12.12 % and its leakage at TT from 126 to 81 uW.
 
 While idle, the slices' trunk gates hold each slice's whole clock, so a
 slice draws little beyond leakage, and the top's clock tree runs only on its

@@ -47,6 +47,9 @@ t19    top     14, 15      final       +13.8        0          +14.3       0    
 s10    slice   19          final       +25.1        0          +11.8       0      0        30927
 t20    top     19          final       +29.5        0          +10.4       0      0        211423
 e01    top     20          ECO final   +4.7         0          +12.7       n/a    0        211423
+s11    slice   21          final       +17.9        0          +11.5       0      0        30926
+t21    top     21          final       +13.6        0          +14.1       0      0        211452
+e02    top     21          ECO final   +13.6        0          +14.1       n/a    0        211452
 =====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
 
 Run t00 is the placement that the records start from, and s01 the slice as it
@@ -58,6 +61,10 @@ build folder, and they equal those of commit c1b91d4, the first commit with
 the slice's final placement settings. Runs s10 and t20 add the spare cells
 and remove the dead tie cells, with the top's own scan_in chains timed
 against the event budget in the flow. Run e01 is the metal-only ECO of t20,
-whose figures come from the flow's final report of the variant ``eco``. The top's area is smaller from t17 on because the
+whose figures come from the flow's final report of the variant ``eco``. Runs s11 and t21 are the layouts of release 1.3, with threshold
+recovery after detailed routing at both levels and the top's port hold
+repaired again after the global-route repair; their hold figure is the
+flow's, from the recovery step's log. Run e02 is the ECO stage on t21, which
+left the layout unchanged. The top's area is smaller from t17 on because the
 four slices in it, counted as macros, shrank by 2,298 um2 each. n/a marks a
 figure that the stage does not have, and n/r one that was not recorded.
