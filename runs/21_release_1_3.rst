@@ -111,10 +111,10 @@ SLVT share (``make check-vt``) and leakage at TT by threshold class
 Figure                          Slice 1.2    Slice 1.3    Top 1.2      Top 1.3
 ==============================  ===========  ===========  ===========  ===========
 SLVT share of instances         22.74 %      12.12 %      12.72 %      7.48 %
-leakage, SLVT (uW)              108  67           54  33
-leakage, LVT (uW)               16   10           3   3
-leakage, RVT (uW)               3   4            3   3
-leakage, sum (uW)               126   81           60   39
+leakage, SLVT (uW)              108          67           54           33
+leakage, LVT (uW)               16           10           3            3
+leakage, RVT (uW)               3            4            3            3
+leakage, sum (uW)               126          81           60           39
 ==============================  ===========  ===========  ===========  ===========
 
 Release 1.2's figures come from its base layouts rebuilt from design commit
@@ -309,7 +309,7 @@ and set-up), ``count_retransmit``
 flat timing, func and shift at FF aged              ``rtx_ready``   +6.0
 flat timing, fresh modes at FF                      ``rtx_ready``   +22.2
 flat timing, SS aged and fresh                      ``evt_data``    +29.2, +56.5
-view read-back, ``ff_aged``                         not run       not run
+view read-back, ``ff_aged``                         not run         not run
 ==================================================  ==============  ===========
 
 The ECO stage's timing at SS with the driver read +14.68 ps of setup. The
