@@ -369,15 +369,22 @@ record: $(SIGNOFF_INPUTS) sources-current
 # The project's own checks of the ECO layout, in a folder of their own
 ECO_CHECKS = TOP_RESULTS=$(ECO_RESULTS) CHECK_DIR=build/checks/eco
 
+# The flat scenes of a layout run one after another (FLAT_JOBS) in the one
+# job slot of their step. Under make signoff, a make of sixteen scenes that
+# shared the job slots waited on them and took each slot that another step
+# gave back, so that the top's sign-off run, ready when the slice's ended,
+# waited over an hour for a slot (runs/21_release_1_3.rst).
+FLAT_JOBS ?= 1
+
 .PHONY: check-flat-timing-eco check-ir-eco
 check-flat-timing-eco: calella_rmc_eco-final
-	$(MAKE) check-flat-timing $(ECO_CHECKS)
+	$(MAKE) -j$(FLAT_JOBS) check-flat-timing $(ECO_CHECKS)
 
 # The base repairs its own input hold, so it is held to every scene, the
 # ideal edge included, as the ECO layout is.
 .PHONY: check-flat-timing-base
 check-flat-timing-base: calella_rmc-final
-	$(MAKE) check-flat-timing
+	$(MAKE) -j$(FLAT_JOBS) check-flat-timing
 
 check-ir-eco: calella_rmc_eco-final
 	$(MAKE) check-ir-top $(ECO_CHECKS) TOP_POWER_REPORT=build/signoff/calella_rmc_eco/power/instances.tsv
