@@ -482,10 +482,11 @@ release 1.3 or stays open with its figure.
        the slice's views are copied only when their content differs. ``make
        signoff`` keeps the checksums of every file that its runs judge, and
        ``make check-judged`` fails if a later step changed one.
-     - ``make record`` (``runs/21_release_1_3.rst``); failure case
-       ``check-judged-case`` in ``make ci``; ``make check-judged`` after
-       ``make views``, ``make model`` and ``make pictures`` in the release
-       run, which has not run yet
+     - ``make record`` (``runs/21_release_1_3.rst``, section 1); failure
+       case ``check-judged-case`` in ``make ci``; release 1.3's release
+       run, whose ``record`` and ``levels`` checks passed at every level,
+       and ``make check-judged`` after its ``make views``, ``make model``
+       and ``make pictures`` (``runs/21_release_1_3.rst``, section 1)
    * - 2
      - The slice's SLVT share doubled (11.64 % to 22.74 %) and its idle
        ratio rose by about 2 points, untraced.

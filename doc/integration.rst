@@ -13,18 +13,18 @@ M9. Its function, ports and registers are given in the specification and in
 the interface description, and this note covers what the chip needs to
 place, clock, power, test and time it.
 
-The block is not signed off. In the record run of release 1.3 the slice
-passed the sign-off command's full run, and the base top passed every check
-of it but its IR drop, which is open as a fault of the command (section
-10). The ECO stage left the base unchanged, so the ECO top, which is handed
-off, equals the base; it ends open on its IR drop and on its frozen check,
-which the command refuses on an unchanged layout. Release 1.3's release run
-from an empty build folder has not run. Figures marked as release 1.3's come
-from its record run and the checks on the same build
-(``runs/21_release_1_3.rst``; layouts s11 of the slice, t21 of the base top
-and e02 of the ECO top); the others, the views' figures among them, come
-from the release run of release 1.2 (design commit 77a2620,
-``runs/20_release_1_2.rst``) unless a section names another run. Figures
+The block is not signed off. In the release run of release 1.3 (design
+commit 29b74e0) the slice passed the sign-off command's full run, and the
+base top passed every check of it but its IR drop, which is open as a
+fault of the command (section 10). The ECO stage left the base unchanged,
+so the ECO top, which is handed off, equals the base; it ends open on its
+IR drop and on its frozen check, which the command refuses on an unchanged
+layout. Figures marked as release 1.3's come from its release run, the
+checks of the same build and ``make views`` and ``make check-views`` after
+it (``runs/21_release_1_3.rst``; layouts s11 of the slice, t21 of the base
+top and e02 of the ECO top); the others come from the release run of
+release 1.2 (design commit 77a2620, ``runs/20_release_1_2.rst``) unless a
+section names another run. Figures
 that rest on the typical-only SRAM models are estimates.
 
 2. Outline, Pins and Layers
@@ -325,7 +325,7 @@ Measure                                Base = ECO
 =====================================  ==========
 sign-off's timing, ideal edge,         +8.42
 worst input (the ECO stage's session)
-flat timing over both levels, ideal    +6.0
+flat timing over both levels, ideal    +6.3
 edge, worst input
 =====================================  ==========
 
@@ -467,15 +467,19 @@ FF         238 to 358      85 to 176
 8.4 What was run
 ----------------
 
-``make views`` ran on the release build after ``make signoff`` and wrote
-every file of section 8.2 for both levels, the top's from its ECO layout,
-with each level's spare list (``runs/20_release_1_2.rst``, section 9).
-``scripts/views_timing.tcl`` then read the top's netlist, SPEF and func SDC
-with the slice's Liberty view and the kit's cells of the same corner,
-linked them without an error and reported +6.0 ps of setup slack with the
-``ss_aged`` view and +12.6 ps of hold slack with the ``ff_aged`` view,
-against +10.6 ps and +12.0 ps in the ECO top's sign-off run. With an ideal
-edge at the data inputs it read +10.3 ps of hold. The top's sign-off run
+``make views`` ran on release 1.3's release build after ``make signoff``
+and wrote every file of section 8.2 for both levels, the top's from its
+ECO layout, with each level's spare list, each timing view in a session of
+its own corner. ``make check-views`` (``scripts/views_timing.tcl``) then
+read the top's netlist, SPEF and the SDC of each corner with the slice's
+Liberty view and the kit's cells of the same corner, linked them without
+an error and reported +11.4 ps of setup slack with the ``ss_aged`` view
+and +14.1 ps of hold slack with the ``ff_aged`` view, against +14.7 ps
+and +13.4 ps in the ECO top's sign-off run. With an ideal edge at the
+data inputs it read +12.1 ps of hold at ``ff_aged`` (``evt_data``;
+``rtx_ready`` +13.6 ps), against +8.42 ps at ``rtx_ready`` in sign-off's
+timing of the ECO stage, and +15.7 ps at ``ff_fresh``
+(``runs/21_release_1_3.rst``, section 1). The top's sign-off run
 compares the slice's LEF, Liberty and netlist that it reads with the
 slice's own run in its check ``levels``; the hand-off copies are written
 from the same final databases.
@@ -561,20 +565,21 @@ figure and the run that gave it.
 ==========================  =====================================  ==================
 Item                        Figure                                 Run
 ==========================  =====================================  ==================
-top IR drop, sign-off       @IR_FIG@                               record run of
-command                     A fault of the command, with the own   release 1.3
-                            check standing in
-ECO level's frozen check,   refused on an ECO that leaves the      record run of
+top IR drop, sign-off       4.21 % VDD, 4.67 % VSS against 1.5 %;  release run of
+command                     a fault of the command, with the own   release 1.3
+                            check standing in (1.136 %)
+ECO level's frozen check,   refused on an ECO that leaves the      release run of
 sign-off command            base unchanged; the byte comparison    release 1.3
                             of make check-eco-unchanged stands in
-idle-to-full cell power     top 16.51 % against 15 %, after five   make check-power
-at the top                  attempts; the slices meet it (6.38 %)  on release 1.3's
-                                                                   layouts
-surviving mutants           @MUT_FIG@                              record run of
+idle-to-full cell power     top 16.51 % against 15 %, after five   check-power in the
+at the top                  attempts; the slices meet it (6.38 %)  release run of
                                                                    release 1.3
-release run                 release 1.3's ``make signoff`` from    not run
-                            an empty build folder has not run
-DRC coverage                the kit's deck on a sample of each     record run of
+uncaught mutants            top: 28 of 30 and 17 of 20 in control  release run of
+                            caught (bars 26 and 14); of the rest,  release 1.3
+                            the command proves one and three
+                            equivalent at the ports and sets one
+                            aside
+DRC coverage                the kit's deck on a sample of each     release run of
                             die's 10 um windows                    release 1.3
 timing views                delay arcs without derates, and the    section 8.3
                             exceptions with -through or -to left

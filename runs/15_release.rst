@@ -195,7 +195,7 @@ its state.
    model: pipeline passed:        202752 states, 512512 rules fired in 0s.
 
 ``make views`` wrote the files below into ``build/views`` from the final
-databases, each mode's SDC and each corner's Liberty view in a laypnr
+databases, each mode's SDC and each corner's Liberty view in a router
 session of its own, the abstract in one more, and the GDS, netlist and SPEF
 as copies of the final files. The top's timing sessions read the slice's
 view of the same corner. Sizes are in bytes.

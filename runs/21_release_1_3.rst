@@ -17,7 +17,7 @@ hold (section 6). Every stage reran from its own committed inputs.
 ``make record SIGNOFF_J=8`` then ran the sign-off command once over each
 level on those final inputs, with ``--record``, from 09:52 to about 14:10
 UTC on 2026-12-23, and wrote each level's figures into
-``runs/signoff.csv``:
+``runs/signoff.csv`` (commit b421131):
 
 .. code-block:: text
 
@@ -25,35 +25,95 @@ UTC on 2026-12-23, and wrote each level's figures into
    SIGNOFF OPEN calella_rmc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF OPEN calella_rmc_eco (not signed off): 28 passed; open: frozen, ir; not applicable: antenna, rebuilt, faults, record
 
-The project's own checks on the same build gave:
+The release run
+---------------
+
+The release run built design commit 29b74e0 from an empty build folder
+with
 
 .. code-block:: text
 
-   PASS utilization: rmc_slice at 62.26%
+   make -k -j3 signoff SIGNOFF_J=8 CHECK_THREADS=2
+
+from 15:51 to 21:14 UTC on 2026-12-23, with nothing else running on the
+machine's 15 cores. It built every layout, the ECO stage included, ran the
+sign-off command once over each level and the project's own checks, and
+printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rmc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN calella_rmc (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN calella_rmc_eco (not signed off): 29 passed; open: frozen, ir; not applicable: antenna, rebuilt, faults
+   VERDICT signoff-rmc_slice PASS
+   VERDICT signoff-calella_rmc OPEN
+   VERDICT signoff-calella_rmc_eco OPEN
+   VERDICT check-utilization PASS
+   VERDICT check-vt PASS
+   VERDICT check-clock-tree PASS
+   VERDICT check-flat-timing-base PASS
+   VERDICT check-power FAIL
+   VERDICT check-reset PASS
+   VERDICT check-scan PASS
+   VERDICT check-flat-timing-eco PASS
+   VERDICT check-eco-unchanged PASS
+   VERDICT check-ir-top PASS
+   VERDICT check-ir-eco PASS
+
+The slice's sign-off run ended at 17:25, but the top's did not start: the
+makes of the flat scenes, which shared the run's three job slots and
+waited on them, took each slot that another step gave back. At 18:39,
+with about half of the 32 flat scenes still to run, one job slot was
+added to the running make by hand (the two flat makes were paused, one
+token was written to the make's job server, and they were resumed), and the top's sign-off run started at once. The run then had
+four slots; no file, target or option changed, and no step ran twice.
+Commit 3289eed, after the release, runs each layout's flat scenes one
+after another in their own step's slot (``FLAT_JOBS``), so that they hold
+no more than one.
+
+Each level's ``record`` check passed against the rows of the record run,
+and its ``levels`` check against the slice's run of the same build.
+The project's own checks in the same run gave:
+
+.. code-block:: text
+
    PASS vt_share: rmc_slice at 12.12% SLVT
+   PASS utilization: rmc_slice at 62.26%
    PASS vt_share: calella_rmc at 7.48% SLVT
    PASS clock_tree: latency 565.6 to 609.9 ps, skew 44.3 ps, trunks on their layers
-   PASS flat_timing: (each of the sixteen scenes of the base and of the ECO layout)
    FAIL power_ratio: calella_rmc idle power is 16.51% of full load
-   PASS eco_unchanged: the ECO layout's DEF, GDS and netlist equal the base's
    PASS reset_xcheck: control outputs known through reset and clear
    PASS scan_shift: 8 chains of rmc_slice shift intact
    PASS scan_shift: 40 chains of calella_rmc shift intact
+   PASS eco_unchanged: the ECO layout's DEF, GDS and netlist equal the base's
    PASS top_ir: worst drop 1.136 % (at most 1.50 %)
+   PASS flat_timing: 16 scenes of the base and 16 of the ECO layout; lowest input hold
+        with an ideal edge 6.3 ps (func_ff_ideal, shift_ff_ideal)
 
-The reset, scan, clock tree and own IR checks ran beside the record run,
-the IR check on the base top's sign-off power report; the others ran
-before it. Every check ran on the final layouts. The flat scenes were
-timed in the router's own timer (``TIMER="timeout 3600 laypnr
--threads 4 -exit -no_init"``), which agreed with sta to 0.2 ps in release
-1.2's work; ``make signoff`` times them in sta.
+The flat scenes ran in sta, on each level's parasitics extracted afresh
+with the kit's rules (``make check-flat-timing``), for the base and the ECO
+layout. ``make views``, ``make check-views``, ``make model``, ``make
+pictures`` and ``make check-judged`` then ran on the same build, from
+21:14 to 21:25 UTC. ``make model`` first stopped because Rumur was not
+installed on the machine; after ``apt-get install rumur`` it passed, and
+``make check-judged`` ran again after it:
 
-**Not run in this session.** The release run itself, ``make signoff``
-from an empty build folder on the design commit, followed by ``make
-views``, ``make model`` and ``make pictures``, did not fit the session: the
-record run alone took about four hours on a machine shared with the checks and CI. The verdicts above are those of the
-record run, not of a release run, and release 1.3 is not released until
-that run gives them. CI on the design commit is in section 10.
+.. code-block:: text
+
+   PASS views_timing: func at ss_aged, driver input edge, setup 11.4 ps, hold 35.4 ps
+   PASS views_timing: func at ff_aged, driver input edge, setup 169.1 ps, hold 14.1 ps
+   PASS views_timing: func at ff_aged, ideal input edge, setup 177.1 ps, hold 12.1 ps
+   PASS views_timing: func_fresh at ff_fresh, ideal input edge, setup 198.4 ps, hold 15.7 ps
+   (four more scenes, each PASS)
+   model: every protocol model passed
+   PASS judged: 12 files as the sign-off runs judged them
+
+Every figure of the record run that the release run repeats came out the
+same, so the figures in the sections below, which were first taken on the
+record run's build, hold for the release build. The layouts are s11 of
+the slice, t21 of the base top and e02 of the ECO top, which equals t21.
+The excerpts of each level's reports are in ``runs/excerpts``
+(``scripts/release_excerpts.py``), and the pictures in ``runs/pictures``.
 
 2. The slice's SLVT share of release 1.2
 ========================================
@@ -306,14 +366,15 @@ Measure                                             Worst input     Hold (ps)
 ==================================================  ==============  ===========
 ECO stage's timing at FF (sign-off's extraction     ``rtx_ready``   +8.42
 and set-up), ``count_retransmit``
-flat timing, func and shift at FF aged              ``rtx_ready``   +6.0
-flat timing, fresh modes at FF                      ``rtx_ready``   +22.2
-flat timing, SS aged and fresh                      ``evt_data``    +29.2, +56.5
-view read-back, ``ff_aged``                         not run         not run
+flat timing, func and shift at FF aged              ``rtx_ready``   +6.3
+flat timing, fresh modes at FF                      ``rtx_ready``   +22.0
+flat timing, SS aged and fresh                      ``evt_data``    +30.4, +57.6
+view read-back, ``ff_aged`` (``make check-views``)   ``evt_data``    +12.1
 ==================================================  ==============  ===========
 
 The ECO stage's timing at SS with the driver read +14.68 ps of setup. The
-flat timing reads 2.4 ps below the ECO stage's session at FF; both read
+flat timing of the release run, in sta, reads 2.1 ps below the ECO
+stage's session at FF; both read
 the kit's extraction, and they differ in the reference register, which
 the flat scenes choose over both levels' registers.
 
@@ -337,8 +398,11 @@ level's ``frozen`` is a ``tool:`` row of ``signoff/pending`` with the byte
 comparison standing in; ``make check-eco-unchanged-case`` shows that check
 failing on a moved cell.
 
-8. Figures of the record run
-============================
+8. Figures of the release run
+=============================
+
+The release run repeated every figure of the record run below.
+
 
 ==========================================  ===============  ===============
 Figure (sign-off command)                   rmc_slice        calella_rmc
@@ -388,12 +452,10 @@ shown on an idle machine.
 11. What was not run, and weaknesses
 ====================================
 
-* ``make views`` and ``make check-views`` on release 1.3's layouts, so
-  the view read-back has no figure of 1.3.
-* The release run from an empty build folder, ``make views``, ``make
-  model``, ``make pictures`` and ``make check-judged`` after them, on the
-  design commit (section 1).
-* The flat scenes in sta; they ran in the router's timer.
+* CI on the design commit 29b74e0 and on the commits after it; the last
+  CI run is the one on f539df2 (section 10), whose build inputs differ
+  from 29b74e0's only in the records of ``runs/signoff.csv`` and in
+  ``signoff/pending``.
 * The top's mutant draw reads the unchanged RTL; release 1.3 changes no
   RTL, so the survivors are those of release 1.2.
 * The DRC deck outside the sign-off command's sampled windows.
