@@ -184,13 +184,16 @@ module rmc_ring_regs
   // ---------------------------------------------------------------------------
   // Request handshake
   // ---------------------------------------------------------------------------
+  // The ring side keeps running through a core reset, so the handshake's
+  // core side is not reset with the core: the request synchronizer has no
+  // reset, and the acknowledge and the response fields follow the request
+  // (below).
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
     EXECUTE,
     GROUP_ISSUE,
-    GROUP_ANSWER,
-    RESPOND
+    GROUP_ANSWER
   } state_t;
 
   state_t      state;
@@ -207,18 +210,18 @@ module rmc_ring_regs
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (ring_request),
     .q     (request_seen)
   );
 
   // The request sequence holds still in IDLE until a request is seen, so its
   // registers take the clock only from then until the sequence is back in
-  // IDLE with nothing withdrawn.
+  // IDLE with nothing withdrawn and no acknowledge standing.
   logic request_open;
   logic request_clk;
 
-  assign request_open = !rst_n || request_seen || (state != IDLE) || withdrawn;
+  assign request_open = !rst_n || request_seen || (state != IDLE) || withdrawn || ring_acknowledge;
 
   rmc_clock_gate u_request_gate (
     .clk         (clk),
@@ -302,7 +305,7 @@ module rmc_ring_regs
       withdrawn <= 1'b0;
     else if (state == IDLE)
       withdrawn <= 1'b0;
-    else if (state != RESPOND && !request_seen)
+    else if (!request_seen)
       withdrawn <= 1'b1;
   end
 
@@ -312,24 +315,28 @@ module rmc_ring_regs
   // Request sequence
   // ---------------------------------------------------------------------------
   // Decode and execution take a cycle each, so that the address decode does
-  // not reach the register enables.
+  // not reach the register enables. A request is taken only with no
+  // acknowledge standing, so one that was answered before a core reset ended
+  // is not executed again.
+  logic complete;
+
+  assign complete = (state == EXECUTE && (response_error || !(group_page || counter_page)))
+                    || (state == GROUP_ANSWER && read_valid[answer_slice]);
+
   always_ff @(posedge request_clk) begin
     if (!rst_n) begin
-      state            <= IDLE;
-      ring_acknowledge <= 1'b0;
-      response_error   <= 1'b0;
-      group_valid      <= 1'b0;
-      timeout          <= TIMEOUT_RESET;
-      group_mask       <= MASK_RESET;
+      state       <= IDLE;
+      group_valid <= 1'b0;
+      timeout     <= TIMEOUT_RESET;
+      group_mask  <= MASK_RESET;
     end else begin
       case (state)
         IDLE: begin
-          if (request_seen)
+          if (request_seen && !ring_acknowledge)
             state <= DECODE;
         end
         DECODE: begin
-          response_error <= decode_error;
-          state          <= EXECUTE;
+          state <= EXECUTE;
         end
         EXECUTE: begin
           if (!response_error && (group_page || counter_page)) begin
@@ -340,12 +347,7 @@ module rmc_ring_regs
               timeout <= data_q[10:0];
             if (!response_error && write_q && select[SELECT_MASK])
               group_mask <= data_q[15:0];
-            if (answer) begin
-              ring_acknowledge <= 1'b1;
-              state            <= RESPOND;
-            end else begin
-              state <= IDLE;
-            end
+            state <= IDLE;
           end
         end
         GROUP_ISSUE: begin
@@ -355,24 +357,46 @@ module rmc_ring_regs
           end
         end
         GROUP_ANSWER: begin
-          if (read_valid[answer_slice]) begin
-            response_error <= 1'b0;
-            if (answer) begin
-              ring_acknowledge <= 1'b1;
-              state            <= RESPOND;
-            end else begin
-              state <= IDLE;
-            end
-          end
-        end
-        RESPOND: begin
-          if (!request_seen) begin
-            ring_acknowledge <= 1'b0;
-            state            <= IDLE;
-          end
+          if (read_valid[answer_slice])
+            state <= IDLE;
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge and response fields
+  // ---------------------------------------------------------------------------
+  // The four-phase handshake ends only when the request falls: a raised
+  // acknowledge, and the response fields with it, stay until then, through a
+  // core reset too, so that the node reads the fields that belong to the
+  // acknowledge it has seen. During a core reset a request without an
+  // acknowledge is answered at once with error and data 0, and nothing of it
+  // is executed. The fields change only while the acknowledge is low, and at
+  // the latest on the edge that raises it, two ring edges before the node
+  // reads them.
+  always_ff @(posedge request_clk) begin
+    if (ring_acknowledge) begin
+      if (!request_seen)
+        ring_acknowledge <= 1'b0;
+    end else if (!rst_n) begin
+      ring_acknowledge <= request_seen;
+      if (request_seen) begin
+        response_error <= 1'b1;
+        response_data  <= 32'd0;
+      end
+    end else begin
+      if (state == DECODE) begin
+        response_error <= decode_error;
+        response_data  <= (write_q || decode_error) ? 32'd0 : decode_data;
+      end
+      if (state == GROUP_ANSWER && read_valid[answer_slice]) begin
+        response_error <= 1'b0;
+        response_data  <= write_q ? 32'd0 : read_data[answer_slice];
+      end
+      if (complete && answer)
+        ring_acknowledge <= 1'b1;
     end
   end
 
@@ -383,13 +407,6 @@ module rmc_ring_regs
       group_q   <= request_address[10:0];
       data_q    <= request_data;
     end
-  end
-
-  always_ff @(posedge request_clk) begin
-    if (state == DECODE)
-      response_data <= (write_q || decode_error) ? 32'd0 : decode_data;
-    else if (state == GROUP_ANSWER && read_valid[answer_slice])
-      response_data <= write_q ? 32'd0 : read_data[answer_slice];
   end
 
   // ---------------------------------------------------------------------------
@@ -420,5 +437,16 @@ module rmc_ring_regs
   // A withdrawn request is never acknowledged
   no_answer_when_withdrawn: assert property (@(posedge clk) disable iff (!rst_n)
     withdrawn |=> !$rose(ring_acknowledge));
+
+  // The acknowledge and its response fields stand until the request falls,
+  // in a core reset too
+  acknowledge_held: assert property (@(posedge clk)
+    ring_acknowledge && request_seen |=> ring_acknowledge);
+  response_held: assert property (@(posedge clk)
+    ring_acknowledge |=> !ring_acknowledge || ($stable(response_error) && $stable(response_data)));
+
+  // A request seen in a core reset is answered with error at once
+  reset_answers_error: assert property (@(posedge clk)
+    !rst_n && request_seen && !ring_acknowledge |=> ring_acknowledge && response_error && response_data == 32'd0);
 
 endmodule

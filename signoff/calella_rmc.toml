@@ -138,7 +138,7 @@ reason = "request fields, held while the request flag is high"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_regs.response_error*", "u_ring_regs.response_data*"]
-reason = "response fields, held while the acknowledge is high"
+reason = "response fields, set by the edge that raises the acknowledge at the latest and held while it is high, through a core reset too, which answers a request it finds unanswered with error"
 
 [[crossing]]
 scheme = "static"
