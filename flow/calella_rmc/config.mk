@@ -139,10 +139,12 @@ export LONG_NET_SPAN         = 40
 # sign-off's timing with an ideal edge: 17, 20 and 25 ps left evt_data[83]
 # at 5.4 ps there, and the flat timing reads 1.5 ps below sign-off. A
 # buffer that leaves its endpoint under the setup floor at SS is taken out
-# again, so rtx_ready keeps what its setup slack allows.
+# again, so rtx_ready keeps what its setup slack allows. At a floor of 10 ps
+# the buffer at count_retransmit (setup 9.5 ps with it) was taken out and
+# left its ideal-edge hold at 1.2 ps, which no spare in reach could mend.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/late_port_hold.tcl
 export LATE_PORT_HOLD_MARGIN = 35
-export LATE_PORT_SETUP_FLOOR = 10
+export LATE_PORT_SETUP_FLOOR = 9
 # Behind rtx_output's clock gate the global-route estimate read the port
 # paths' setup 27 to 29 ps better than the routed layout's extraction on
 # two routed tops (rtx_valid 21.1 and 10.2 ps against -6.9 and -18.6 ps as
@@ -163,6 +165,10 @@ export POWER_RECOVERY_ROUTED       = 1
 export POWER_RECOVERY_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export POWER_RECOVERY_MACRO_MARGIN = 65
 export POWER_RECOVERY_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+# Sign-off read 123.2 ps, against the SDC's 120, at the input of a repair
+# buffer that the recovery had moved from SLVT to LVT on a 93 um spine net.
+export POWER_RECOVERY_MAX_SLEW     = 110
+export POWER_RECOVERY_DESIGN_SLEW  = 120
 
 # ------------------------------------------------------------------------------
 # Final report

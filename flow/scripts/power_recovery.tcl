@@ -42,6 +42,16 @@ if { $routed } {
 } else {
   estimate_parasitics -global_routing
 }
+# Slew guard
+# Where POWER_RECOVERY_MAX_SLEW is set, swaps are held to that tighter slew
+# limit, and the design's own limit is put back at the end. On one routed
+# top sign-off's extraction read 123.2 ps on a net that the recovery had
+# kept within 120 ps by the flow's.
+set slew_guard [info exists ::env(POWER_RECOVERY_MAX_SLEW)]
+if { $slew_guard } {
+  set_max_transition $::env(POWER_RECOVERY_MAX_SLEW) [current_design]
+}
+
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set macro_before [power_recovery::worst_to $macro_inputs]
@@ -333,4 +343,8 @@ if { $hold_after < $hold_floor } {
 if { $slew_after > $slew_before || $capacitance_after > $capacitance_before } {
   error "power recovery raised the slew or capacitance violations from $slew_before and $capacitance_before\
     to $slew_after and $capacitance_after"
+}
+
+if { $slew_guard } {
+  set_max_transition $::env(POWER_RECOVERY_DESIGN_SLEW) [current_design]
 }
