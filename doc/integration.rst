@@ -144,15 +144,18 @@ reset must stay low for at least three cycles of its clock. No port accepts
 a transfer while the logic behind it is in reset. The two resets are
 described below, each asserted alone.
 
-A core reset (``rst_n``) returns every core register to its reset value,
-TIMEOUT, GROUP_MASK and the counters included, and empties every queue. No
-credit or retransmit request leaves during the reset, and requests waiting
-in the queues are lost. After the release, the clear sequence writes every
-sequence entry inactive in 256 cycles and every timer entry disarmed in
-2,048 cycles. ``evt_ready`` stays low until both have ended, at most 2,100
-cycles after ``rst_n`` rises, and the four-state reset check of the release run
-measured 2,100. The ring node keeps forwarding, and a ring request that
-reaches the core during the reset or the clear is answered with error.
+A core reset (``rst_n``) returns every core register outside the ring
+handshake to its reset value, TIMEOUT, GROUP_MASK and the counters included,
+and empties every queue. No credit or retransmit request leaves during the
+reset, and requests waiting in the queues are lost. After the release, the
+clear sequence writes every sequence entry to 0 in 256 cycles and every
+timer entry disarmed in 2,048 cycles. ``evt_ready`` stays low until both
+have ended, at most 2,100 cycles after ``rst_n`` rises, and the four-state
+reset check of the release run measured 2,100. The ring node and the core
+side of the ring handshake keep running. A ring request that reaches the
+core during the reset is answered with error at once, one that reaches it
+during the clear is answered with error, and a response that the core gave
+before the reset is kept until the node has read it.
 
 A ring reset (``ring_rst_n``) returns the ring node to idle. Frames inside
 the node are lost, ``ring_out_valid`` is low and ``ring_in_valid`` is

@@ -64,13 +64,15 @@ Port                     Dir  Width  Description
 ``sl_evt_bitmap``        in   64     loss bitmap or pseudo-event fields
 ``sl_evt_ready``         out  1      high once the slice's clear sequence has ended
 ``sl_crd_valid``         out  1      credit present
-``sl_crd_data``          out  64     credit
+``sl_crd_data``          out  64     credit with group bits 10:9 at 0, which the
+                                     top sets to the slice number
 ``sl_crd_stat_valid``    out  1      one pulse per processed issue
 ``sl_crd_status``        out  3      bit 0 dropped, bit 1 refused, bit 2 ignored
 ``sl_crd_read_valid``    out  1      answer to a configuration write or group read
 ``sl_crd_read_data``     out  32     group read answer, 0 for a write
 ``sl_rtx_valid``         out  1      retransmit request present
-``sl_rtx_data``          out  64     retransmit request
+``sl_rtx_data``          out  64     retransmit request with group bits 10:9 at
+                                     0, which the top sets to the slice number
 ``sl_tmr_valid``         out  1      timer write present
 ``sl_tmr_op``            out  2      0 disarm, 1 arm, 2 back off
 ``sl_tmr_group``         out  9      group bits 8:0
@@ -107,14 +109,17 @@ An event is transferred at a rising edge of ``clk`` at which ``evt_valid`` and
 does not require ``evt_valid`` to be held until the transfer.
 
 ``evt_ready`` does not depend on ``evt_valid``. It is never high in two
-consecutive cycles, and any two cycles in which it is high are an even number
-of cycles apart. With ``evt_valid`` held high and no other limit, an event is
-accepted every two cycles. ``evt_ready`` is low during core reset and the
-clear sequence, while a retransmit queue is nearly full, and in a slot that a
-pseudo-event takes for itself (specification, section 6.1). A queue counts as
-nearly full when its used entries plus the NACKs and expiries issued to its
-slice in the last eight cycles exceed 252, which is 256 less a reserve of four
-for the issues of two slots and the one-cycle lag of this registered test.
+consecutive cycles, and between two core resets any two cycles in which it is
+high are an even number of cycles apart. With ``evt_valid`` held high and no
+other limit, an event is accepted every two cycles. ``evt_ready`` is low
+during core reset and the clear sequence, while a retransmit queue is nearly
+full, and in a slot that a pseudo-event takes for itself (specification,
+section 6.1). A queue counts as nearly full when its used entries plus the
+NACKs and expiries issued to its slice in the last eight cycles exceed 252,
+which is 256 less a reserve of four for the issues of two slots and the
+one-cycle lag of this registered test. The used entries are the requests in
+the queue's SRAM and its input register, and not those in its output
+registers.
 
 4. Credits
 ==========
@@ -159,14 +164,13 @@ A forwarded word leaves on ``ring_out_*`` one cycle after it arrived on
 ``ring_in_*``. The node sends its response when no frame is being forwarded
 and its buffer is empty. A frame that starts to arrive while the response is
 sent is held in the one-frame buffer, and its words then leave up to four
-cycles later than usual until the ring is idle for a cycle.
+cycles later than usual, one cycle less for each idle input cycle.
 
 The response to a taken request has kind 2 (OK) or 3 (error), hop count 0,
 and the tag and address of the request. Its data is the read data, or 0 for a
 write or an error. It starts within 200 ``ring_clk`` cycles after the last
-word of the request while the core is out of reset and clear, provided the
-ring then leaves the node one idle input cycle for each word held in its
-buffer.
+word of the request, provided the ring then leaves the node one idle input
+cycle for each word held in its buffer.
 
 6.2 Register map
 ----------------
@@ -207,10 +211,12 @@ are answered with error and change nothing.
 7. Slice issue and results
 ==========================
 
-The top issues at most one pseudo-event or event to a slice per slot, always
-in the same phase, with ``sl_evt_valid`` high for that one cycle and every
-``sl_evt_*`` field valid with it. The slice never refuses an issue. The top
-issues nothing while ``sl_evt_ready`` is low.
+The top issues at most one pseudo-event or event to a slice per slot, with
+``sl_evt_valid`` high for that one cycle and every ``sl_evt_*`` field valid
+with it. The slice has no phase input. Issues to a slice are an even number
+of cycles apart, and either phase may be used after the slice's reset. The
+slice never refuses an issue, and the top issues nothing while
+``sl_evt_ready`` is low.
 
 The results of an issue appear 8 cycles after the cycle in which it was on
 ``sl_evt_*``. ``sl_crd_stat_valid`` pulses for every issue, and the other
@@ -327,22 +333,30 @@ listed below.
      - Queue entries are reserved for every issue that can make a request,
        so no request is lost. ``evt_ready`` falls before any queue is full.
    * - A ring request during core reset or the clear sequence
-     - Answered with error, nothing executed.
+     - Answered with error and not executed. During the reset the error
+       is given at once, within the response time of section 6.1.
    * - A ring request executing when the core is reset
-     - Answered with error. It is not executed after the reset.
+     - Answered with error at once, or with its own answer when the core
+       completed it before the reset. A response that the core has given
+       is kept until the node has read it. The request is never executed
+       after the reset.
    * - A ring request in the first cycles after the clear ends
      - A request whose handshake reaches the core before the clear ends is
        answered with error, and one that reaches it later is executed. Every
        request whose last word arrives after ``evt_ready`` has risen is
        executed.
    * - A ring reset with a response pending
-     - The core still executes the taken request and does not acknowledge
+     - A request is taken for execution at the second rising edge of
+       ``ring_clk`` after its last word arrives. A ring reset asserted
+       before that edge loses it, and it is neither executed nor answered.
+       The core still executes a taken request and does not acknowledge
        it, since it sees the request fall during the reset. A request for
        this node that arrives after the ring reset, while the core is still
        finishing the old one, waits until that execution ends and is then
        executed and answered as usual. A group request can wait up to 256
        slots for its slice, so the wait is at most about 520 core cycles.
-   * - A request for this node while one is executing
-     - Answered with error.
+   * - A request for this node close behind another
+     - Answered with error when its last word arrives before the last word
+       of the previous response has left. A later one is executed.
    * - A frame arriving while the node sends its response
      - Held in the one-frame buffer and forwarded after the response.

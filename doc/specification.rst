@@ -195,7 +195,8 @@ ignored.
 An ACK from receiver r for PSN p sets the bits of r for every PSN from
 next - 64 to p, provided p is in window. An ACK whose PSN is not in window is
 ignored as a whole and counted, because its bits would fall on the slots of
-live packets or of packets not yet sent.
+live packets or of packets not yet sent. An ACK from an inactive receiver
+changes no bit.
 
 3.4 NACK
 --------
@@ -204,7 +205,8 @@ A NACK from receiver r carries p, the highest PSN that r has seen, and a loss
 bitmap b in which bit i describes PSN p - i. A NACK whose p is not in window
 is ignored as a whole and counted. Otherwise, for each i from 0 to 63 with
 q = p - i in window, b[i] = 0 sets the bit of r for q and b[i] = 1 marks q
-lost. A NACK never changes a bit above p.
+lost. A NACK never changes a bit above p. A NACK from an inactive receiver
+changes no bit, but the PSNs that it marks lost are still requested as below.
 
 After the update, a retransmit request is made for the lost PSNs from the base
 to next - 1, using the base after the update. Its first PSN is the lowest such
@@ -346,8 +348,8 @@ the nomination costs one slot and writes at most a disarm.
 5.1 Slots and SRAM schedule
 ---------------------------
 
-A slot is two cycles. A free-running phase bit, reset to 0, marks the first
-cycle of every slot and is shared by the top and the four slices. A slice
+A slot is two cycles. A free-running phase bit in the top, reset to 0, marks
+the first cycle of every slot, and the top issues to the slices in it. A slice
 takes at most one issue per slot and never stalls an issue once it has
 entered. Every SRAM is single-ported. Reads happen on the odd edges of the
 table below and writes on the even edges, so each macro serves one read and
@@ -491,8 +493,9 @@ leave in the order they were made.
 The ring node runs on ``ring_clk``. A request with hop count 0 is taken by the
 node. A request with a hop count above 0 is forwarded with the hop count
 decremented, and responses are forwarded unchanged. Forwarding delays each
-word by one cycle. The node takes one request at a time and answers a request
-for itself that arrives while one is executing with an error response.
+word by one cycle. The node takes one request at a time. A request for the
+node whose last word arrives before the last word of the previous response
+has left is answered with error, and a later one is executed.
 
 A taken request crosses to the core through a synchronized handshake. Its
 fields are held stable until the core has acknowledged it, so only the request
@@ -689,7 +692,9 @@ Each clock domain has its own active-low reset, asserted asynchronously and
 released through an rmc_reset_sync wrapper in two flops. The wrapper holds the
 only asynchronously reset flop of the design (DFFASRHQNx1), because the kit's
 scan flops have none. All other logic resets synchronously from its output,
-so the clock must run while reset is low. Each reset must stay low for at
+so the clock must run while reset is low. The core side of the ring handshake
+is the exception: its request synchronizer has no reset, and its acknowledge
+follows the request through a core reset. Each reset must stay low for at
 least three cycles of its clock. Every slice synchronizes the top's core reset
 again in its own rmc_reset_sync. In the shift modes ``test_mode`` bypasses the
 synchronizers, so the reset pins control the logic directly.
@@ -706,31 +711,41 @@ only path from the pin ends at the synchronizer's clear.
 
 A core reset (``rst_n``) alone does the following.
 
-* Every core register returns to its reset value, including TIMEOUT,
-  GROUP_MASK and the counters.
+* Every core register outside the ring handshake returns to its reset
+  value, including TIMEOUT, GROUP_MASK and the counters.
 * Queues, FIFOs and the outstanding-expiry table are emptied.
 * ``crd_valid`` and ``rtx_valid`` are low from the third ``clk`` edge after
   ``rst_n`` falls, because the assertion is timed to two periods. A core reset
   pulse must therefore last at least three ``clk`` cycles.
-* After the release, a clear sequence writes every sequence entry inactive
+* After the release, a clear sequence writes every sequence entry to 0
   (256 cycles, both banks of every slice together) and every timer entry
-  disarmed (2,048 cycles, in the top). ``evt_ready`` stays low until both have
-  ended, at most 2,100 cycles after ``rst_n`` rises, and the walker starts
-  then. Bitmap rows are left as they are, because a configuration write sets
-  them before a group is used.
-* The ring node keeps forwarding. A ring request executing in the core is
-  answered with error, and requests that reach the core during reset and clear
-  are answered with error.
+  disarmed (2,048 cycles, in the top). GROUP_STATE and GROUP_COUNTERS of a
+  group not configured since then read 0. ``evt_ready`` stays low until both
+  have ended, at most 2,100 cycles after ``rst_n`` rises, and the walker
+  starts then. Bitmap rows are left as they are, because a configuration
+  write sets them before a group is used.
+* The ring node keeps forwarding, and the core side of the ring handshake
+  keeps running. A ring request that reaches the core during the reset is
+  answered with error at once, within the response time given in the
+  interface specification (section 6.1), and nothing of it is executed. A
+  request executing when the reset comes is answered with error, or with its
+  own answer when the core completed it before the reset, and it is never
+  executed after the reset. A response that the core has given is kept until
+  the node has read it. Requests that reach the core during the clear
+  sequence are answered with error.
 
 A ring reset (``ring_rst_n``) alone does the following.
 
 * The ring node returns to idle and frames inside it are lost.
   ``ring_out_valid`` is low, and ``ring_in_valid`` is ignored during reset.
-* The core keeps running. A request that the node had taken is still executed
-  by the core, and its response is dropped: the core sees the request fall,
-  since a ring reset lasts at least three ring cycles, and ends that
-  execution without an acknowledge. The first request after the reset waits
-  for its own execution and never takes the old request's answer.
+* The core keeps running. A request for the node is taken for execution at
+  the second rising edge of ``ring_clk`` after its last word arrives. A ring
+  reset asserted before that edge loses it, and it is neither executed nor
+  answered. A request that the node had taken is still executed by the core,
+  and its response is dropped. The core sees the request fall, because a ring
+  reset lasts at least three ring cycles, and ends that execution without an
+  acknowledge. The first request after the reset waits for its own execution
+  and never takes the old request's answer.
 * Core registers keep their values.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -775,7 +790,7 @@ behind a gate that is open during reset and the clear, within the same
 16-cycle window and while any of its own state is pending. The event input
 register is gated by the accept itself, the retransmit reservation counts
 while an issue is in flight, and the ring request sequence from a seen
-request until it is back in IDLE.
+request until it is back in IDLE with no acknowledge standing.
 
 The top moves its gating towards the clock root as well. Where the trunk
 branches in the middle of the spine stand five root gates, fixed there by the
