@@ -165,12 +165,12 @@ export POWER_RECOVERY_ROUTED       = 1
 export POWER_RECOVERY_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export POWER_RECOVERY_MACRO_MARGIN = 65
 export POWER_RECOVERY_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
-# The recovery extracts with the platform's cut resistances, as sign-off
-# does. Without them it read 109.7 ps at the end of a 93 um spine net whose
-# buffers it had moved from SLVT to LVT and RVT, where sign-off read 123.2
-# ps against the SDC's 120. The slice, which passes without them, keeps
-# the LEF's.
-export POWER_RECOVERY_CUT_OHMS     = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+# The router's extraction read 21.6 fF and 109.7 ps at the end of a 93 um
+# spine net whose buffers the recovery had moved from SLVT to LVT and RVT,
+# where sign-off's read 23.5 fF and 123.2 ps against the SDC's 120. The
+# recovery holds slew to 105 ps, 12 % under the limit.
+export POWER_RECOVERY_MAX_SLEW     = 105
+export POWER_RECOVERY_DESIGN_SLEW  = 120
 
 # ------------------------------------------------------------------------------
 # Final report

@@ -34,28 +34,23 @@ proc power_recovery::worst_to { pins } {
 # routes stay as they are, since flavors share a footprint and pins.
 set routed [expr { [info exists ::env(POWER_RECOVERY_ROUTED)] && $::env(POWER_RECOVERY_ROUTED) }]
 if { $routed } {
-  # The technology LEF gives the cuts no resistance. Where
-  # POWER_RECOVERY_CUT_OHMS lists them, the extraction takes them as
-  # sign-off's does, and the database keeps its own values.
-  set tech [ord::get_db_tech]
-  set cut_ohms {}
-  if { [info exists ::env(POWER_RECOVERY_CUT_OHMS)] } {
-    foreach { layer ohms } $::env(POWER_RECOVERY_CUT_OHMS) {
-      lappend cut_ohms $layer [[$tech findLayer $layer] getResistance]
-      [$tech findLayer $layer] setResistance $ohms
-    }
-  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) power_recovery.spef]
   write_spef $spef
   read_spef $spef
-  foreach { layer ohms } $cut_ohms {
-    [$tech findLayer $layer] setResistance $ohms
-  }
 } else {
   estimate_parasitics -global_routing
 }
+# Slew guard
+# Where POWER_RECOVERY_MAX_SLEW is set, swaps are held to that tighter slew
+# limit, and the design's own limit is put back at the end, since the
+# router's extraction reads less capacitance than sign-off's.
+set slew_guard [info exists ::env(POWER_RECOVERY_MAX_SLEW)]
+if { $slew_guard } {
+  set_max_transition $::env(POWER_RECOVERY_MAX_SLEW) [current_design]
+}
+
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set macro_before [power_recovery::worst_to $macro_inputs]
@@ -347,4 +342,8 @@ if { $hold_after < $hold_floor } {
 if { $slew_after > $slew_before || $capacitance_after > $capacitance_before } {
   error "power recovery raised the slew or capacitance violations from $slew_before and $capacitance_before\
     to $slew_after and $capacitance_after"
+}
+
+if { $slew_guard } {
+  set_max_transition $::env(POWER_RECOVERY_DESIGN_SLEW) [current_design]
 }
