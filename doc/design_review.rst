@@ -65,8 +65,10 @@ specification.
        from the registered per-slot AND. A pseudo-event shares a slot with
        an event for another slice and takes a slot of its own only after
        256 slots, at most one in 256 (583.2 M/s).
-     - ``+test=loss`` at or below 2.014 cycles per event, and with no
-       nomination in a long busy run
+     - ``+test=loss`` prints its rate for the goal of 2.0 cycles per event
+       (2.0000), and ``+test=hot`` that of a hot group with its own expiries
+       and group reads (2.0016, a miss listed in ``signoff/pending``), with
+       no nomination in a long busy run
    * - 5
      - A stale nomination re-arms an idle group and requests an unsent PSN.
        With guard 1000 and next 1001, the walker nominates while the last

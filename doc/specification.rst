@@ -38,8 +38,11 @@ always inactive. A slice that synthesizes above about 110,000 cells cannot be
 signed off on the build machine, and RECEIVERS may then go below 8.
 
 The block sustains one event every two cycles of its 1.17 GHz clock for any
-mix of groups, including a single hot group. The credit of an event leaves 11
-cycles after the event is accepted.
+mix of groups, including a single hot group whose slice has no expiry or
+group access of its own to make. A hot group with its own expiries and group
+reads runs at 2.0016 cycles per event in the testbench, which misses the
+required rate of one event every two cycles (section 6.2). The credit of an
+event leaves 11 cycles after the event is accepted.
 
 2. Formats
 ==========
@@ -458,13 +461,21 @@ them per second. The rates are compared below.
 Case                                       Events per second   Cycles/event
 =========================================  ==================  ============
 slots at 0.854 ns, one event per slot      585.5 M             2.000
+hot group with its own expiries and reads  585.0 M             2.0016
 one slot in 256 taken by a pseudo-event    583.2 M             2.008
 minimum-size acknowledgments at 400 Gb/s   581.4 M             2.014
 =========================================  ==================  ============
 
 The slot rate is 0.70% above the acknowledgment rate. A pseudo-event costs a
 slot only when 256 slots passed without a chance to share one, so traffic
-without loss or configuration keeps every slot.
+without loss or configuration keeps every slot. The testbench's loss
+workload, whose expiries fall in slices with free slots, runs at 2.0000
+cycles per event. A group whose events take every slot of its slice leaves
+its own expiries and group accesses no slot to share, and each of them
+costs that group one slot. The testbench's hot group (W 64, TIMEOUT 1, one
+receiver that never acknowledges, a group read every 1,500 to 2,500 cycles)
+had 3 expiries and 10 reads in 32,024 cycles and ran at 2.0016 cycles per
+event. This is below the required one event every two cycles.
 
 6.3 Credit merge
 ----------------
