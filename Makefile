@@ -284,11 +284,11 @@ sources-current: $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
 # Each step runs in a make of its own and leaves PASS or FAIL in VERDICT_DIR,
 # so a failing step never stops the others. signoff then prints one verdict
 # line per step and fails if any step failed or left no verdict. With
-# make -j, the own checks run beside the sign-off runs, which run one level
-# at a time, and each IR check of the top waits for the power report of its
-# layout's sign-off run.
+# make -j, the own checks run beside the sign-off runs, the base top's and
+# the ECO's runs go side by side once the slice's has ended, and each IR
+# check of the top waits for the power report of its layout's sign-off run.
 LAYOUT_CHECKS := check-utilization check-vt check-clock-tree check-flat-timing-base check-power \
-                 check-reset check-scan check-flat-timing-eco check-eco-unchanged
+                 check-reset check-scan check-flat-timing-eco
 
 SIGNOFF_INPUTS := rmc_slice-final calella_rmc-final calella_rmc_eco-final \
                   $(addprefix $(SOURCE_DIR)/,$(SOURCE_FILES))
@@ -326,7 +326,7 @@ $(VERDICTS): verdict-%:
 verdict-signoff-rmc_slice: rmc_slice-final
 $(filter-out verdict-signoff-rmc_slice,$(VERDICTS)): $(SIGNOFF_INPUTS)
 verdict-signoff-calella_rmc: verdict-signoff-rmc_slice
-verdict-signoff-calella_rmc_eco: verdict-signoff-calella_rmc
+verdict-signoff-calella_rmc_eco: verdict-signoff-rmc_slice
 verdict-check-ir-top: verdict-signoff-calella_rmc
 verdict-check-ir-eco: verdict-signoff-calella_rmc_eco
 
@@ -423,6 +423,9 @@ check-judged-case:
 	sha1sum Makefile > $(CASE_OUT)/judged/same.sha1
 	$(MAKE) --no-print-directory check-judged JUDGED_SUMS=$(CASE_OUT)/judged/same.sha1 | grep -q '^PASS judged'
 
+# An ECO that leaves the base unchanged, which the frozen check refuses to
+# judge, is held to the base byte for byte. Neither make signoff nor CI runs
+# it while the ECO changes the layout.
 .PHONY: check-eco-unchanged check-eco-unchanged-case
 check-eco-unchanged: calella_rmc_eco-final
 	@set -- $(ECO_FINAL_FILES); for base in $(ECO_BASE_FILES); do \
@@ -479,5 +482,5 @@ equivalence-eco: calella_rmc_eco-final
 # ----------------------------------------------------------------------------
 .PHONY: ci
 ci: docs flow-gate-case pictures-case function sim-counter early floorplan-check floorplan-check-case \
-    flow-gate equivalence equivalence-eco check-eco-unchanged-case check-judged-case
+    flow-gate equivalence equivalence-eco check-judged-case
 	@echo "CI PASS"
