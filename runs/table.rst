@@ -50,6 +50,8 @@ e01    top     20          ECO final   +4.7         0          +12.7       n/a  
 s11    slice   21          final       +17.9        0          +11.5       0      0        30926
 t21    top     21          final       +13.6        0          +14.1       0      0        211452
 e02    top     21          ECO final   +13.6        0          +14.1       n/a    0        211452
+t22    top     22          final       +13.7        0          +13.3       0      0        211493
+e03    top     22          ECO final   +13.7        0          +13.3       n/a    0        211493
 =====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
 
 Run t00 is the placement that the records start from, and s01 the slice as it
