@@ -66,8 +66,8 @@ specification.
        an event for another slice and takes a slot of its own only after
        256 slots, at most one in 256 (583.2 M/s).
      - ``+test=loss`` prints its rate for the goal of 2.0 cycles per event
-       (2.0000), and ``+test=hot`` that of a hot group with its own expiries
-       and group reads (2.0016, a miss listed in ``signoff/pending``), with
+       (2.0000), and ``+test=hot`` that of a hot group (2.0016, a miss
+       while every event targets one slice, listed in ``signoff/pending``), with
        no nomination in a long busy run
    * - 5
      - A stale nomination re-arms an idle group and requests an unsent PSN.

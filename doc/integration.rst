@@ -574,10 +574,10 @@ command                     a fault of the command, with the own   release 1.3
 ECO level's frozen check,   refused on an ECO that leaves the      release run of
 sign-off command            base unchanged; the byte comparison    release 1.3
                             of make check-eco-unchanged stands in
-event rate of a hot group   2.0016 cycles per event against 2.0,   run hot of the
-with its own expiries and   since each expiry or group access of   testbench
-group reads                 a group that takes every slot of its
-                            slice costs that group one slot
+event rate while every      below one event every two cycles,      run hot of the
+event targets one slice     since each expiry or group access of   testbench
+                            that slice costs one slot; 2.0016
+                            cycles per event for the hot group
 idle-to-full cell power     top 16.51 % against 15 %, after five   check-power in the
 at the top                  attempts; the slices meet it (6.38 %)  release run of
                                                                    release 1.3

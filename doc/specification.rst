@@ -37,12 +37,12 @@ the macro set never changes with it. Receivers numbered RECEIVERS and above are
 always inactive. A slice that synthesizes above about 110,000 cells cannot be
 signed off on the build machine, and RECEIVERS may then go below 8.
 
-The block sustains one event every two cycles of its 1.17 GHz clock for any
-mix of groups, including a single hot group whose slice has no expiry or
-group access of its own to make. A hot group with its own expiries and group
-reads runs at 2.0016 cycles per event in the testbench, which misses the
-required rate of one event every two cycles (section 6.2). The credit of an
-event leaves 11 cycles after the event is accepted.
+The block takes one event every two cycles of its 1.17 GHz clock while
+the events spread over more than one slice. While every event targets one
+slice, each expiry or group access of that slice waits 256 slots and then
+costs one slot, so the rate falls below one event every two cycles, which
+misses the requirement (section 6.2). The credit of an event leaves 11
+cycles after the event is accepted.
 
 2. Formats
 ==========
@@ -470,12 +470,12 @@ The slot rate is 0.70% above the acknowledgment rate. A pseudo-event costs a
 slot only when 256 slots passed without a chance to share one, so traffic
 without loss or configuration keeps every slot. The testbench's loss
 workload, whose expiries fall in slices with free slots, runs at 2.0000
-cycles per event. A group whose events take every slot of its slice leaves
-its own expiries and group accesses no slot to share, and each of them
-costs that group one slot. The testbench's hot group (W 64, TIMEOUT 1, one
-receiver that never acknowledges, a group read every 1,500 to 2,500 cycles)
-had 3 expiries and 10 reads in 32,024 cycles and ran at 2.0016 cycles per
-event. This is below the required one event every two cycles.
+cycles per event. While every event targets one slice, each expiry or group
+access of that slice, of any of its groups, waits 256 slots and then costs
+one slot, so the rate falls below one event every two cycles. This misses
+the requirement. The testbench's hot group (W 64, TIMEOUT 1, one receiver
+that never acknowledges, a group read every 1,500 to 2,500 cycles) had 3
+expiries and 10 reads in 32,024 cycles and ran at 2.0016 cycles per event.
 
 6.3 Credit merge
 ----------------
