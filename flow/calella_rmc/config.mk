@@ -160,7 +160,9 @@ export LATE_PORT_SLOW_ALLOWANCE = 28
 # margin above and 30 ps more into SRAM and slice pins. Run at global route
 # after the port hold, it left the routed top 2.6 ps short of setup, since
 # detailed routing took back more than the floor kept.
-export POST_DETAIL_ROUTE_TCL       = $(FLOW_SCRIPTS)/power_recovery.tcl
+export POST_DETAIL_ROUTE_TCL       = $(FLOW_SCRIPTS)/top_post_route.tcl
+export ROUTE_HOOK_FILES            = $(FLOW_SCRIPTS)/power_recovery.tcl $(FLOW_SCRIPTS)/port_hold_trim.tcl \
+                                     $(FLOW_SCRIPTS)/eco_report.tcl $(FLOW_SCRIPTS)/eco_timing.tcl
 export POWER_RECOVERY_ROUTED       = 1
 export POWER_RECOVERY_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export POWER_RECOVERY_MACRO_MARGIN = 65
@@ -171,6 +173,22 @@ export POWER_RECOVERY_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 # recovery holds slew to 105 ps, 12 % under the limit.
 export POWER_RECOVERY_MAX_SLEW     = 105
 export POWER_RECOVERY_DESIGN_SLEW  = 120
+
+# Input hold trim on the routed top (port_hold_trim.tcl), timed on the top
+# alone with an ideal input edge at FF, as sign-off times it. Timed flat over
+# both levels, the port budgets' reference register is the one at the mean
+# clock arrival over the slices' registers as well, which came 5.0 ps earlier
+# at FF on release 1.4's layout (a slice register at 307.7 ps against a
+# top register at 312.7 ps), so that every input path read 4.9 to 5.0 ps
+# less there: 3.0 ps at evt_data[49] and 3.9 ps at rtx_ready against 8.0 and
+# 8.8 ps on the top alone. The target is the specification's 5 ps, 6 ps for
+# that reference and 1 ps of margin. The rtx_ready paths keep 20 to 35 ps of
+# setup at SS, so the trim moves their own cells one threshold up at a time
+# (about 1.5 ps of hold for 5 ps of setup each) and keeps 8 ps of setup.
+export PORT_HOLD_TRIM_TARGET       = 12
+export PORT_HOLD_TRIM_SETUP_FLOOR  = 8
+export PORT_HOLD_TRIM_ROUNDS       = 4
+export PORT_HOLD_TRIM_TIMER        = openroad
 
 # ------------------------------------------------------------------------------
 # Final report

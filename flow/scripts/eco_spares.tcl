@@ -128,7 +128,12 @@ proc eco_insert_before { spare_name endpoint } {
   if { [$output getNet] != "NULL" } {
     $output disconnect
   }
-  set hold_net [odb::dbNet_create $block "eco_hold_[incr ::eco_net_index]"]
+  # A later round starts on a database that already holds earlier rounds' nets
+  set hold_name "eco_hold_[incr ::eco_net_index]"
+  while { [$block findNet $hold_name] != "NULL" } {
+    set hold_name "eco_hold_[incr ::eco_net_index]"
+  }
+  set hold_net [odb::dbNet_create $block $hold_name]
   $load disconnect
   $input connect $net
   $output connect $hold_net
