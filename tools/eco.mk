@@ -11,11 +11,15 @@ ECO_RESULTS  = $(ECO_WORK)/results/asap7/calella_rmc/eco
 ECO_CORES   ?= 8
 ECO_TIMER   ?= openroad
 
-# Hold slack of every input path with an ideal edge, hold uncertainty in.
-# The specification asks 5 ps. Every path must reach the minimum, and a path
-# under the target takes a spare where its setup slack allows.
-ECO_HOLD_TARGET ?= 8
-ECO_HOLD_MIN    ?= 6
+# Hold slack of every input path with an ideal edge at FF, hold uncertainty
+# in, on the top alone as sign-off times it. Every path must reach the
+# minimum, and a path under the target takes a spare where its setup slack
+# allows. The minimum is the specification's 5 ps and the 6 ps by which the
+# flat timing over both levels reads less, since its port budgets count from
+# a register at the mean over the slices' registers too (PORT_HOLD_TRIM_TARGET
+# in the top's config.mk); the target is 3 ps above it.
+ECO_HOLD_TARGET ?= 14
+ECO_HOLD_MIN    ?= 11
 
 ECO_SCRIPTS = $(PROJECT_ROOT)/flow/scripts/eco_input_hold.tcl \
               $(PROJECT_ROOT)/flow/scripts/eco_report.tcl \
