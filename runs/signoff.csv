@@ -14,7 +14,7 @@ calella_rmc,hold_slack_ns,0.013033
 calella_rmc,max_delays_ns,35.124
 calella_rmc,period_ns,0.854
 calella_rmc,power_mw,371.585
-calella_rmc,setup_slack_ns,0.020689
+calella_rmc,setup_slack_ns,0.008786
 calella_rmc,synth_cells,14159
 calella_rmc,timed_endpoints,36252
 calella_rmc,wire_length_um,400699
@@ -33,7 +33,7 @@ calella_rmc_eco,hold_slack_ns,0.013033
 calella_rmc_eco,max_delays_ns,35.124
 calella_rmc_eco,period_ns,0.854
 calella_rmc_eco,power_mw,371.585
-calella_rmc_eco,setup_slack_ns,0.020683
+calella_rmc_eco,setup_slack_ns,0.008527
 calella_rmc_eco,synth_cells,14159
 calella_rmc_eco,timed_endpoints,36252
 calella_rmc_eco,wire_length_um,400709
