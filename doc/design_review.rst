@@ -413,10 +413,16 @@ release 1.2 or stays open with its figure.
      - Every data input holds with an ideal edge, hold uncertainty in, with
        at least 5 ps to spare. The metal-only ECO of release 1.2 adds
        delay from spare cells where an input path falls short, and the
-       requirement on the chip's driver is withdrawn.
+       requirement on the chip's driver is withdrawn. The flat timing's
+       port budgets count from a register at the mean over the slices'
+       registers too, about 5 ps earlier, so the top's route stage trims
+       port-path cells to a higher threshold and the ECO adds spares until
+       that reading holds the 5 ps as well.
      - ``make eco`` (session ``eco_hold_ff_ideal``); ideal-edge scenes of
-       ``make check-flat-timing-eco``; ``scripts/views_timing.tcl`` on
-       the ECO's views; ``runs/20_release_1_2.rst``
+       ``make check-flat-timing-base`` and ``-eco``;
+       ``flow/scripts/port_hold_trim.tcl``; ``scripts/views_timing.tcl`` on
+       the ECO's views; ``runs/20_release_1_2.rst``,
+       ``runs/23_release_1_5.rst``
    * - 2
      - Two timing gaps at ``rtx_ready`` were not traced: the flow repaired
        port paths to 35 ps of hold margin and sign-off read +1.7 ps, and

@@ -13,19 +13,18 @@ M9. Its function, ports and registers are given in the specification and in
 the interface description, and this note covers what the chip needs to
 place, clock, power, test and time it.
 
-The block is not signed off. In the release run of release 1.3 (design
-commit 29b74e0) the slice passed the sign-off command's full run, and the
-base top passed every check of it but its IR drop, which is open as a
-fault of the command (section 10). The ECO stage left the base unchanged,
-so the ECO top, which is handed off, equals the base; it ends open on its
-IR drop and on its frozen check, which the command refuses on an unchanged
-layout. Figures marked as release 1.3's come from its release run, the
-checks of the same build and ``make views`` and ``make check-views`` after
-it (``runs/21_release_1_3.rst``; layouts s11 of the slice, t21 of the base
-top and e02 of the ECO top); the others come from the release run of
-release 1.2 (design commit 77a2620, ``runs/20_release_1_2.rst``) unless a
-section names another run. Figures
-that rest on the typical-only SRAM models are estimates.
+The block is not signed off. In the release run of release 1.5 (design
+commit 744c9fb) the slice passed the sign-off command's full run, and the
+base top and the ECO top, which is handed off, passed every check of it but
+their IR drop, which is open as a fault of the command, and the throughput
+goal, which is missed while every event targets one slice (section 10). The
+ECO puts three spare buffers on the base in metal, and the command's frozen
+check judged it against the base and passed. The figures come from that
+run, the project's checks of the same build and ``make views`` and ``make
+check-views`` after it (``runs/23_release_1_5.rst``; layouts s11 of the
+slice, t23 of the base top and e04 of the ECO top), unless a section names
+another run. Figures that rest on the typical-only SRAM models are
+estimates.
 
 2. Outline, Pins and Layers
 ===========================
@@ -114,23 +113,25 @@ opens every gate.
 The chip must balance the block's registers against its neighbors on the
 same root. The budget and the measured figures from the top clock pin are
 given below. The measured ones come from the project's flat clock check in
-the release run of 1.2 over every register of the top and the four slices,
+the release run of 1.5 over every register of the top and the four slices,
 in the functional mode at SS aged with the extracted parasitics of both
 levels.
 
 ======================================  ==================  ==============
 Figure                                  Budget              Measured
 ======================================  ==================  ==============
-insertion delay, every register         530 to 650 ps       551.2 to
-                                                            595.3 ps
-skew over every register                120 ps              44.2 ps
-trunk on its layers, top / slice        M6-M7 / M5-M6       97.6 % / 98.0 %
+insertion delay, every register         530 to 650 ps       552.3 to
+                                                            605.6 ps
+skew over every register                120 ps              53.3 ps
+trunk on its layers, top / slice        M6-M7 / M5-M6       95.7 % / 98.0 %
 ======================================  ==================  ==============
 
 Every register lies inside the window, so a chip root balanced to the
-window's middle (590 ps) sees the block's registers within 39 ps of it. The
-slices' registers come earliest and the top's latest: the port budgets count
-from the mean arrival, which the slices' registers set. The timing views
+window's middle (590 ps) sees the block's registers within 38 ps of it. The
+slices' registers come earliest and the top's latest. Timed flat, the port
+budgets count from the mean arrival, which the slices' registers set; timed
+on the top alone, as sign-off and the views time it, from the mean over the
+top's registers, about 5 ps later at FF (section 7). The timing views
 carry the insertion at each corner (section 8.3). ``ring_clk`` has no
 insertion target.
 
@@ -232,7 +233,7 @@ Part                     Budget           Measured    Run
 slice grid               1.5 %            0.327 %     release run, slice sign-off (VDD,
                                                       0.288 % on VSS)
 top grid, own check      1.5 %            1.136 %     release run, make check-ir-top
-                                                      (VSS, 1.083 % on VDD)
+                                                      (VSS, 1.128 % on VDD)
 top grid, sign-off       1.5 %            4.67 %      release run, top sign-off (open,
                                                       section 10)
 block, bump to cell      3 %              1.463 %     sum of the first two rows
@@ -259,32 +260,28 @@ fakeram7_2048x39    1        2 mW        2 mW
 ==================  =======  ==========  ==========
 
 The idle-to-full cell power from the project's power check on the layouts
-of release 1.3, at TT with the activity of the bench's idle and workload
-runs, is given below, with release 1.2 for comparison
-(``runs/21_release_1_3.rst``, section 4). The block figure sums the top and
-its four slices.
+of release 1.5, at TT with the activity of the bench's idle and workload
+runs, is given below (``runs/23_release_1_5.rst``). The block figure sums
+the top and its four slices.
 
 =================  ==================  ==================  ==================
-Level              Idle                Full                Ratio (1.2)
+Level              Idle                Full                Ratio
 =================  ==================  ==================  ==================
-top                1.124 mW            6.810 mW            16.51 % (16.68 %)
+top                1.139 mW            6.907 mW            16.49 %
 each slice         0.141 to 0.150 mW   2.279 to 2.348 mW   6.18 to 6.38 %
-                                                           (8.18 to 8.46 %)
-whole block        1.706 mW            16.106 mW           10.59 % (11.80 %)
+whole block        1.721 mW            16.203 mW           10.62 %
 =================  ==================  ==================  ==================
 
-The slices' idle power rose in 1.2 with SLVT cells that the repairs left on
-paths with slack to spare; release 1.3 moves cells back to a higher
-threshold after the last repair at both levels, which took the slice's
-SLVT share from 22.74 to 12.12 % and its leakage at TT from 126 to 81 uW.
+Both levels move cells back to a higher threshold after the last repair,
+which holds the slice at 12.12 % SLVT and the top at 6.98 %.
 
 While idle, the slices' trunk gates hold each slice's whole clock, so a
 slice draws little beyond leakage, and the top's clock tree runs only on its
 free branch.
 
 The top's analysis gives each slice 84.4 mW, the slice's own figure for its
-18 SRAMs and its cells at TT under the bench's sustained workload (84.33 mW
-in the release run). The whole block draws 371.49 mW at TT under the same
+18 SRAMs and its cells at TT under the bench's sustained workload (84.24 mW
+in the release run). The whole block draws 371.58 mW at TT under the same
 workload (release run, top sign-off). These figures rest on the SRAM estimates and are estimates too.
 
 7. Port Timing
@@ -316,54 +313,44 @@ ring period from the pin and have no hold check. ``test_mode`` and
 
 Every data input holds with an ideal edge at the port, with the hold
 uncertainty in, by at least 5 ps, so the block's input hold does not rest on
-the chip's driver. Since release 1.3 the base layout holds it by itself: the
-flow repairs port hold again after the last setup repair, with SLVT hold
-buffers, and the metal-only ECO stage (section 9) leaves the base unchanged
-when every input holds by its 8 ps target. The figures of release 1.3's
-layouts are listed below, in ps, for the worst input at FF aged
-(``runs/21_release_1_3.rst``, section 6); the ECO layout equals the base.
-
-=====================================  ==========
-Measure                                Base = ECO
-=====================================  ==========
-sign-off's timing, ideal edge,         +8.42
-worst input (the ECO stage's session)
-flat timing over both levels, ideal    +6.3
-edge, worst input
-=====================================  ==========
-
-The figures of release 1.2 follow for comparison.
+the chip's driver. The port budgets count from the register at the mean
+clock arrival. Timed on the top alone, as the sign-off command and the
+views time it, that register is one of the top's; timed flat over both
+levels, the slices' registers count too and the reference falls about 5 ps
+earlier (a slice register at 307.7 ps against a top register at 312.7 ps
+at FF aged on release 1.4's layout), so every input reads about 5 ps less
+hold there. The layout holds the 5 ps in every reading. The flow repairs
+port hold after the clock tree and again after the global-route repair,
+with SLVT hold buffers; after detailed routing it times input hold with an
+ideal edge on the top alone, one corner a session as sign-off times it, and
+moves the cells that serve each input path under 12 ps alone to a higher
+threshold, keeping 8 ps of setup at SS (19 cells on release 1.5). The
+metal-only ECO stage (section 9) then adds spare buffers on paths under
+14 ps where setup allows. The figures of release 1.5, in ps, for the worst
+input at FF aged:
 
 =====================================  ==========  ==========
 Measure                                Base        ECO
 =====================================  ==========  ==========
-sign-off run, worst hold, BUFx2        +4.1        +12.0
-driver (any path)
-sign-off's timing, ideal edge,         -2.75       +9.6
-worst input (the ECO's own session)
-flat timing over both levels, ideal    +2.7        +8.8
+sign-off's timing, ideal edge, worst   +12.09      +11.59
+input (the ECO stage's session)
+flat timing over both levels, ideal    +7.1        +5.7
 edge, worst input
-view read-back, ideal edge, worst      +5.5        +10.3
+view read-back, ideal edge, worst      n/a         +14.4
 input
+sign-off run, worst hold, BUFx2        +13.0       +13.0
+driver (any path)
 =====================================  ==========  ==========
 
 The top's sign-off timing met every mode and corner of the ECO layout, with
-+10.6 ps of setup slack at SS aged and +12.0 ps of hold slack at FF aged.
-Flat timing over both levels left +4.4 ps of setup and +12.6 ps of hold.
-The view read-back and the flat timing read 1 to 8 ps more hold than
-sign-off at the inputs, because of the flow's extraction and, in the views,
-a reference register chosen at SS (``runs/20_release_1_2.rst``, section 3).
-No requirement on the chip's driver remains.
-
-The flow repairs port paths to a hold margin after the clock tree, and the
-setup repair at global route can take most of it back: on ``rtx_ready`` it
-took 32 ps in release 1.1 by removing hold buffers from the port's net and
-sizing the path's gates up. Release 1.3 repairs port hold again after the
-last setup repair and judges it with an ideal edge on the kit's
-extraction in the ECO stage's session. Its window is narrow on
-``rtx_ready``, because the derates count on both registers' whole clock
-paths: a hold buffer in RVT cost 26 ps of setup at SS for 12 ps of hold at
-FF, one in SLVT 16 ps for 9 ps, so the hold buffers are SLVT.
++8.5 ps of setup slack at SS aged and +13.0 ps of hold slack at FF aged.
+Flat timing over both levels left +17.9 ps of setup and +11.5 ps of hold
+with the specified drivers. The worst setup is the ``rtx_ready`` path into
+``u_ring_regs.count_retransmit``, whose window is narrow: the derates count
+on the reference register's and the capture register's whole clock paths,
+and a BUFx2 in front of the register cost about 16 ps of setup at SS in
+SLVT for 9 ps of hold at FF, and each threshold step up of one of its
+buffers 3 to 4 ps of setup for about 1 ps of hold.
 
 8. Hand-off Views
 =================
@@ -470,22 +457,23 @@ FF         238 to 358      85 to 176
 8.4 What was run
 ----------------
 
-``make views`` ran on release 1.3's release build after ``make signoff``
-and wrote every file of section 8.2 for both levels, the top's from its
-ECO layout, with each level's spare list, each timing view in a session of
-its own corner. ``make check-views`` (``scripts/views_timing.tcl``) then
-read the top's netlist, SPEF and the SDC of each corner with the slice's
-Liberty view and the kit's cells of the same corner, linked them without
-an error and reported +11.4 ps of setup slack with the ``ss_aged`` view
-and +14.1 ps of hold slack with the ``ff_aged`` view, against +14.7 ps
-and +13.4 ps in the ECO top's sign-off run. With an ideal edge at the
-data inputs it read +12.1 ps of hold at ``ff_aged`` (``evt_data``;
-``rtx_ready`` +13.6 ps), against +8.42 ps at ``rtx_ready`` in sign-off's
-timing of the ECO stage, and +15.7 ps at ``ff_fresh``
-(``runs/21_release_1_3.rst``, section 1). The top's sign-off run
+``make views`` ran on release 1.5's release build after the sign-off runs
+of ``make signoff`` and wrote every file of section 8.2 for both levels,
+the top's from its ECO layout, with each level's spare list, each timing
+view in a session of its own corner. ``make check-views``
+(``scripts/views_timing.tcl``) then read the top's netlist, SPEF and the
+SDC of each corner with the slice's Liberty view and the kit's cells of the
+same corner, linked them without an error and reported +2.3 ps of setup
+slack with the ``ss_aged`` view and +13.3 ps of hold slack with the
+``ff_aged`` view, against +8.5 ps and +13.0 ps in the ECO top's sign-off
+run. With an ideal edge at the data inputs it read +14.4 ps of hold at
+``ff_aged`` (``evt_data``; ``rtx_ready`` +17.4 ps), against +11.59 ps at
+``rtx_ready`` in sign-off's timing of the ECO stage, and +15.2 ps at
+``ff_fresh`` (``runs/23_release_1_5.rst``). The top's sign-off run
 compares the slice's LEF, Liberty and netlist that it reads with the
 slice's own run in its check ``levels``; the hand-off copies are written
-from the same final databases.
+from the same final databases. ``make check-judged`` confirmed after
+these steps that no file the sign-off runs judged had changed.
 
 9. Spare Cells and Metal-only ECOs
 ==================================
@@ -494,7 +482,7 @@ from the same final databases.
 ---------------
 
 Both levels carry spare cells for metal-only changes: 440 in the slice and
-353 at the top, in small clusters placed after global placement and kept
+404 at the top, in small clusters placed after global placement and kept
 from repair and resizing (specification, section 15). Each spare's inputs
 are tied low and its output is open. The spare flops are scan flops on no
 chain, with the clock pin tied low. Each level's list of spares (cell,
@@ -518,21 +506,29 @@ inputs changes.
 The ECO stage adds hold delay on input paths. Each round times the
 current layout in openroad at FF with an ideal edge at the data inputs, on
 an extraction with the kit's rules and the SDC sourced on that extraction,
-which is how the sign-off command times it. Every input path under the
-target of 8 ps takes a spare in front of its endpoint. The spare kinds are
-tried in order of the hold they add (BUFx2, then HB1xp67 to HB4xp67). A
-kind that covers the shortfall offers its nearest free spare within 40 um,
-and the first offer whose setup cost at SS, taken from a session at SS on
-the same layout, leaves 8 ps of setup slack is taken. A path under the
-minimum of 6 ps that no spare fits stops the stage. The router then
-connects the spares, removes the wires of the changed nets and routes them
-again, with the base's layer settings.
-Sessions at SS and FF on the result must show no negative slack and no
-input under the minimum.
+which is how the sign-off command times the top. Flat over both levels the
+same paths read about 5 to 6 ps less, because there the port budgets'
+reference register is the one at the mean clock arrival over the slices'
+registers as well (section 7). The stage's minimum is therefore 11 ps, the
+specification's 5 ps and 6 ps for that reference, and its target 14 ps.
+Every input path under the target takes a spare in front of its endpoint.
+The spare kinds are tried in order of the hold they add (BUFx2, then
+HB1xp67 to HB4xp67). A kind that covers the shortfall offers its nearest
+free spare within 40 um, and the first offer whose setup cost at SS, taken
+from a session at SS on the same layout, leaves 8 ps of setup slack is
+taken. A path under the minimum that no spare fits stops the stage. The
+router then connects the spares, removes the wires of the changed nets and
+routes them again, with the base's layer settings. Sessions at SS and FF
+on the result must show no negative slack and no input under the minimum.
 
-On release 1.3's base the stage's first round found no input under the
-target (worst +8.42 ps at ``rtx_ready``) and left the layout unchanged, so
-the ECO layout's DEF, GDS and netlist equal the base's.
+On release 1.5's base the stage put spare buffers before three event
+inputs in two rounds: ``u_issue.event_bitmap[16]`` (``evt_data[80]``,
+12.89 ps), ``u_issue.event_psn[9]`` (``evt_data[49]``, 12.90 ps) and
+``u_issue.event_bitmap[57]`` (``evt_data[121]``, 13.55 ps). The
+``rtx_ready`` paths keep 8.8 to 27.4 ps of setup at SS, under the 30 ps
+that a spare BUFx2 costs there, and stay above the minimum without one
+(worst 11.59 ps at ``clockgate$_24/ENA``). The top's list of spares names
+the three in use.
 
 A functional change would be kept as a patch to the RTL and the testbench
 in ``eco/``, applied by make to a copy, and synthesized into the ECO's
@@ -547,17 +543,18 @@ The ECO layout has its own sign-off configuration,
 name. Its ``[frozen]`` table compares the ECO's DEF with the base's routed
 DEF and keeps the base layers (every cell in its place, fill included),
 placement, the clock tree, the logic up to buffers, the ports, the pin
-shapes, the pin order and the outline. The sign-off command refuses that
-check when the ECO left the base unchanged (``frozen.start is the final
-layout itself``), as on release 1.3; the row ``calella_rmc_eco:frozen`` of
-``signoff/pending`` keeps it open as a fault of the command, and ``make
-check-eco-unchanged``, which compares the ECO's DEF, GDS and routed netlist
-byte for byte with the base's, stands in. ``make signoff`` runs it after the
-base's run, with the flat timing over both levels (section 7) and the IR
-check of the ECO layout. CI builds the ECO through detailed routing, holds
-its router report and slack to the pending list and proves its netlist
-equal to the RTL. The hand-off views of the top are written from the ECO
-layout.
+shapes, the pin order and the outline. On release 1.5's ECO the check passed 8 of 8 items, each with no change. ``make signoff`` runs the
+ECO's sign-off run beside the base's, with the flat timing over both levels
+(section 7) and the IR check of the ECO layout. CI builds the ECO through
+detailed routing, holds its router report and slack to the pending list and
+proves its netlist equal to the RTL. The hand-off views of the top are
+written from the ECO layout.
+
+``make check-eco-unchanged``, which compares the ECO's DEF, GDS and routed
+netlist byte for byte with the base's, judged the ECO of release 1.3 (design
+commit 29b74e0), which left the base unchanged. It stays in the Makefile,
+outside ``make signoff`` and CI, and fails on an ECO that changes the base,
+as those of releases 1.4 and 1.5 do.
 
 10. Known Limits and Open Items
 ===============================
@@ -568,26 +565,23 @@ figure and the run that gave it.
 ==========================  =====================================  ==================
 Item                        Figure                                 Run
 ==========================  =====================================  ==================
-top IR drop, sign-off       4.21 % VDD, 4.67 % VSS against 1.5 %;  release run of
-command                     a fault of the command, with the own   release 1.3
+top IR drop, sign-off       4.22 % VDD, 4.67 % VSS against 1.5 %;  release run of
+command                     a fault of the command, with the own   release 1.5
                             check standing in (1.136 %)
-ECO level's frozen check,   refused on an ECO that leaves the      release run of
-sign-off command            base unchanged; the byte comparison    release 1.3
-                            of make check-eco-unchanged stands in
 event rate while every      below one event every two cycles,      run hot of the
 event targets one slice     since each expiry or group access of   testbench
                             that slice costs one slot; 2.0016
                             cycles per event for the hot group
-idle-to-full cell power     top 16.51 % against 15 %, after five   check-power in the
+idle-to-full cell power     top 16.49 % against 15 %, after five   check-power in the
 at the top                  attempts; the slices meet it (6.38 %)  release run of
-                                                                   release 1.3
+                                                                   release 1.5
 uncaught mutants            top: 28 of 30 and 17 of 20 in control  release run of
-                            caught (bars 26 and 14); of the rest,  release 1.3
+                            caught (bars 26 and 14); of the rest,  release 1.5
                             the command proves one and three
                             equivalent at the ports and sets one
                             aside
 DRC coverage                the kit's deck on a sample of each     release run of
-                            die's 10 um windows                    release 1.3
+                            die's 10 um windows                    release 1.5
 timing views                delay arcs without derates, and the    section 8.3
                             exceptions with -through or -to left
                             out

@@ -1125,15 +1125,15 @@ rmc_slice    10 logic  one at mid-height of each logic column
                        between the macros of a row
 rmc_slice    22                                                      440 (0.97 %
                                                                      of 45,162)
-calella_rmc  9 port    at the first and last registers of the data
+calella_rmc  12 port   at the first and last registers of the data
                        ports, inside the west and east port fences
                        where those registers are fenced
 calella_rmc  6 logic   at the centre of the credit merge, each
                        retransmit queue and the retransmit output
 calella_rmc  4 logic   two lines of two along the spine, at one and
                        three quarters of its height
-calella_rmc  19                                                      353 (1.43 %
-                                                                     of 24,622)
+calella_rmc  22                                                      404 (1.60 %
+                                                                     of 25,255)
 ===========  ========  ============================================  ===========
 
 The slice's share is about 1 % of its cells. The top's is higher because a
@@ -1143,9 +1143,7 @@ so every first register of ``evt_valid``, ``evt_data``, ``rtx_ready`` and
 20 um. A port cluster is started by each port register that lies more than
 12 um from the first register of every earlier cluster, and stands at the
 centre of the registers that join it, so the number of port clusters
-follows the global placement (nine in the layout above: four in the west
-fence, two in the east fence and three just outside the west fence, at port
-registers that no fence holds).
+follows the global placement (twelve in the layout of release 1.5).
 
 The placed layout of each level is held to these rules: at least 0.8 % of
 the cells are spares, every kind of the logic mix is present, every spare

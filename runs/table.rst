@@ -52,6 +52,8 @@ t21    top     21          final       +13.6        0          +14.1       0    
 e02    top     21          ECO final   +13.6        0          +14.1       n/a    0        211452
 t22    top     22          final       +13.7        0          +13.3       0      0        211493
 e03    top     22          ECO final   +13.7        0          +13.3       n/a    0        211493
+t23    top     23          final       +1.7         0          +13.3       0      0        211493
+e04    top     23          ECO final   +1.7         0          +13.3       n/a    0        211493
 =====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
 
 Run t00 is the placement that the records start from, and s01 the slice as it
@@ -67,6 +69,10 @@ whose figures come from the flow's final report of the variant ``eco``. Runs s11
 recovery after detailed routing at both levels and the top's port hold
 repaired again after the global-route repair; their hold figure is the
 flow's, from the recovery step's log. Run e02 is the ECO stage on t21, which
-left the layout unchanged. The top's area is smaller from t17 on because the
+left the layout unchanged. Runs t23 and e04 are the layouts of release
+1.5, whose input hold trim after detailed routing moved 19 cells on input
+paths one threshold up; the flow's own setup figure is that of the
+``rtx_ready`` path into ``count_retransmit``, which sign-off times at
++8.8 ps. The top's area is smaller from t17 on because the
 four slices in it, counted as macros, shrank by 2,298 um2 each. n/a marks a
 figure that the stage does not have, and n/r one that was not recorded.
