@@ -130,6 +130,50 @@ if {$edge eq "ideal"} {
   exit 0
 }
 
+# Clock-path slew
+# The constraints hold every pin that a clock reaches to a tighter slew
+# than the design-wide limit (set_max_transition -clock_path), and the
+# sign-off command's electrical check judges every pin by the design-wide
+# limit alone. Here each leaf pin on a clock path, in the slices too, is
+# held to the clock-path limit that the SDC sets.
+set max_clock_slew [need_env MAX_CLOCK_SLEW_PS]
+if {![string is double -strict $max_clock_slew]} {
+  fail "MAX_CLOCK_SLEW_PS is not a number: $max_clock_slew"
+}
+set clock_pins 0
+set over_pins {}
+set worst_clock_slew -1
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  incr clock_pins
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    fail "cannot read the slew of [get_full_name $pin] in $scene"
+  }
+  if {$slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+  if {$slew > $max_clock_slew} {
+    lappend over_pins [list [get_full_name $pin] $slew]
+  }
+}
+if {$clock_pins == 0} {
+  fail "no pin on a clock path in $scene"
+}
+figure flat_clock_pins_$scene $clock_pins
+figure flat_clock_slew_ps_$scene [format %.1f $worst_clock_slew]
+puts [format "clock-path slew: %d pins, worst %.1f ps at %s" $clock_pins $worst_clock_slew $worst_clock_pin]
+foreach row [lsort -real -decreasing -index 1 $over_pins] {
+  puts [format "clock-path slew over %s ps: %s %.1f ps" $max_clock_slew {*}$row]
+}
+if {[llength $over_pins] > 0} {
+  lappend failures [format "clock-path slew %.1f ps above %s ps at %s (%d pins)" $worst_clock_slew \
+                      $max_clock_slew $worst_clock_pin [llength $over_pins]]
+}
+
 # Worst setup and hold over all path groups
 foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
