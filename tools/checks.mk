@@ -57,6 +57,10 @@ MAX_SKEW_PS       = 120
 MAX_IDLE_PCT      = 15
 MIN_ANNOTATED_PCT = 95
 
+# Slew on clock paths, from the top's constraints (set_max_transition
+# -clock_path); empty, and the flat scenes fail, if the SDC sets none
+MAX_CLOCK_SLEW_PS = $(shell sed -n 's/^set_max_transition  *\([0-9.]*\)  *-clock_path .*/\1/p' $(TOP_SDC))
+
 # Hold slack that every data input keeps with an ideal edge (no driving
 # cell), the hold uncertainty included
 MIN_INPUT_HOLD_PS = 5
@@ -135,6 +139,7 @@ $(addprefix check-flat-,$(FLAT_SCENES)): check-flat-%: $(FLAT_SPEFS)
 	env $(FLAT_TIMING_INPUTS) CHECK_SDC=$(TOP_SDC) \
 	  SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  INPUT_EDGE=$(or $(word 3,$(subst -, ,$*)),driver) MIN_INPUT_HOLD_PS=$(MIN_INPUT_HOLD_PS) \
+	  MAX_CLOCK_SLEW_PS=$(MAX_CLOCK_SLEW_PS) \
 	  LIBRARY_COPIES=$(CHECK_DIR)/liberty \
 	  $(TIMER) scripts/flat_timing.tcl > $(CHECK_DIR)/flat/$*.log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(CHECK_DIR)/flat/$*.log; exit $$status
@@ -267,7 +272,11 @@ CASE_DIR  = tests/cases
 CASE_OUT  = $(CHECK_DIR)/cases
 CASE_FLAT = TOP_NETLIST=$(CASE_DIR)/flat/calella_rmc.v SLICE_NETLIST=$(CASE_DIR)/flat/rmc_slice.v \
             TOP_SPEF=$(CASE_DIR)/flat/calella_rmc.spef SLICE_SPEF=$(CASE_DIR)/flat/rmc_slice.spef \
-            CHECK_SDC=$(CASE_DIR)/flat/case.sdc SIGNOFF_MODE=func LIBRARY_COPIES=$(CASE_OUT)/liberty
+            CHECK_SDC=$(CASE_DIR)/flat/case.sdc SIGNOFF_MODE=func LIBRARY_COPIES=$(CASE_OUT)/liberty \
+            MAX_CLOCK_SLEW_PS=$(MAX_CLOCK_SLEW_PS)
+
+# The stand-in's clock root drives its loads at 123.3 ps at SS, over the
+# top's clock-path limit.
 
 # The stand-in's top registers sit one buffer from the clock pin. The other
 # clock limits are opened for the second clock case, so that the lower bound
@@ -305,6 +314,9 @@ check-cases: $(CASE_OUT)/power/idle.vcd $(CASE_OUT)/power/workload.vcd check-ir-
 	  MIN_INPUT_HOLD_PS=$(CASE_INPUT_HOLD_PS) $(TIMER) scripts/flat_timing.tcl)
 	@grep -Eq '^FAIL flat_timing: func_ff_ideal: input hold [0-9.]+ ps, below $(CASE_INPUT_HOLD_PS) ps$$' \
 	  $(CASE_OUT)/flat_input_hold.log || { echo "flat_input_hold: no FAIL line for input hold"; exit 1; }
+	$(call expect_failure,flat_clock_slew,env $(CASE_FLAT) CHECK_CORNER=SS $(TIMER) scripts/flat_timing.tcl)
+	@grep -Eq '^FAIL flat_timing: func_ss: .*clock-path slew [0-9.]+ ps above $(MAX_CLOCK_SLEW_PS) ps at [^ ]+ \([0-9]+ pins\)' \
+	  $(CASE_OUT)/flat_clock_slew.log || { echo "flat_clock_slew: no FAIL line for clock-path slew"; exit 1; }
 	$(call expect_failure,power_ratio,env $(CASE_FLAT) $(POWER_LIMITS) CHECK_CORNER=TT \
 	  ACTIVITY_SCOPE=flat_tb/dut IDLE_ACTIVITY=$(CASE_OUT)/power/idle.vcd \
 	  FULL_ACTIVITY=$(CASE_OUT)/power/workload.vcd $(TIMER) scripts/power_ratio.tcl)
