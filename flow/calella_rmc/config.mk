@@ -101,7 +101,17 @@ export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_HOOK_FILES          = $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/root_trim.tcl \
-                                 $(FLOW_SCRIPTS)/cts_finish.tcl $(FLOW_SCRIPTS)/port_hold.tcl
+                                 $(FLOW_SCRIPTS)/cts_finish.tcl $(FLOW_SCRIPTS)/port_hold.tcl \
+                                 $(FLOW_SCRIPTS)/clock_slew.tcl
+# Clock-net loads over the SDC's 60 ps clock-path limit (clock_slew.tcl).
+# The placement estimate reads routed clock pins 9 to 16 % low: the three
+# loads that read 53.2 to 53.8 ps estimated read 58.7 to 61.6 ps routed,
+# and those that read up to 51.9 ps estimated read at most 54.8 ps routed.
+# Loads over 52 ps estimated get buffers of their own.
+export CLOCK_SLEW_TARGET       = 52
+export CLOCK_SLEW_REACH        = 60
+export CLOCK_SLEW_GROUP        = 20
+export CLOCK_SLEW_BUFFER       = BUFx4_ASAP7_75t_SL
 # Port hold buffers are SLVT. A port path's setup at SS and its hold with an
 # ideal edge at FF leave a narrow window on rtx_ready, since the derates
 # count on the reference register's and the capture register's whole clock

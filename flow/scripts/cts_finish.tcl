@@ -84,6 +84,9 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+if { [info exists ::env(CLOCK_SLEW_TARGET)] } {
+  source [file join [file dirname [info script]] clock_slew.tcl]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
