@@ -143,6 +143,8 @@ if {![string is double -strict $max_clock_slew]} {
 set clock_pins 0
 set over_pins {}
 set worst_clock_slew -1
+set slice_names [lmap slice $slices {get_full_name $slice}]
+set level_worst [dict create top -1 slices -1]
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} {
     continue
@@ -151,6 +153,10 @@ foreach pin [get_pins -hierarchical *] {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew]} {
     fail "cannot read the slew of [get_full_name $pin] in $scene"
+  }
+  set level [expr {[lindex [split [get_full_name $pin] /] 0] in $slice_names ? "slices" : "top"}]
+  if {$slew > [dict get $level_worst $level]} {
+    dict set level_worst $level $slew
   }
   if {$slew > $worst_clock_slew} {
     set worst_clock_slew $slew
@@ -165,6 +171,12 @@ if {$clock_pins == 0} {
 }
 figure flat_clock_pins_$scene $clock_pins
 figure flat_clock_slew_ps_$scene [format %.1f $worst_clock_slew]
+dict for {level slew} $level_worst {
+  if {$slew < 0} {
+    fail "no clock-path pin of the $level in $scene"
+  }
+  figure flat_clock_slew_ps_${scene}_$level [format %.1f $slew]
+}
 puts [format "clock-path slew: %d pins, worst %.1f ps at %s" $clock_pins $worst_clock_slew $worst_clock_pin]
 foreach row [lsort -real -decreasing -index 1 $over_pins] {
   puts [format "clock-path slew over %s ps: %s %.1f ps" $max_clock_slew {*}$row]
