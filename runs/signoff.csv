@@ -10,11 +10,11 @@ calella_rmc,core_area_um2,242488
 calella_rmc,die_area_um2,244038
 calella_rmc,excepted_endpoints,4888
 calella_rmc,exceptions,13
-calella_rmc,hold_slack_ns,0.013033
+calella_rmc,hold_slack_ns,0.010486
 calella_rmc,max_delays_ns,35.124
 calella_rmc,period_ns,0.854
 calella_rmc,power_mw,371.585
-calella_rmc,setup_slack_ns,0.008786
+calella_rmc,setup_slack_ns,0.011172
 calella_rmc,synth_cells,14159
 calella_rmc,timed_endpoints,36252
 calella_rmc,wire_length_um,400699
@@ -29,11 +29,11 @@ calella_rmc_eco,core_area_um2,242488
 calella_rmc_eco,die_area_um2,244038
 calella_rmc_eco,excepted_endpoints,4888
 calella_rmc_eco,exceptions,13
-calella_rmc_eco,hold_slack_ns,0.013033
+calella_rmc_eco,hold_slack_ns,0.010487
 calella_rmc_eco,max_delays_ns,35.124
 calella_rmc_eco,period_ns,0.854
 calella_rmc_eco,power_mw,371.585
-calella_rmc_eco,setup_slack_ns,0.008527
+calella_rmc_eco,setup_slack_ns,0.012371
 calella_rmc_eco,synth_cells,14159
 calella_rmc_eco,timed_endpoints,36252
 calella_rmc_eco,wire_length_um,400709
