@@ -411,18 +411,20 @@ release 1.2 or stays open with its figure.
        the chip to drive the port no faster than BUFx2.
      - serious
      - Every data input holds with an ideal edge, hold uncertainty in, with
-       at least 5 ps to spare. The metal-only ECO of release 1.2 adds
-       delay from spare cells where an input path falls short, and the
-       requirement on the chip's driver is withdrawn. The flat timing's
-       port budgets count from a register at the mean over the slices'
-       registers too, about 5 ps earlier, so the top's route stage trims
-       port-path cells to a higher threshold and the ECO adds spares until
-       that reading holds the 5 ps as well.
+       at least 5 ps to spare on the top alone, as sign-off and the views
+       time it. The metal-only ECO of release 1.2 adds delay from spare
+       cells where an input path falls short, and the requirement on the
+       chip's driver is withdrawn. The flat timing's port budgets count
+       from a register at the mean over the slices' registers too, earlier
+       than the top's, so the top's route stage trims port-path cells to a
+       higher threshold and the ECO adds spares with a fixed 6 ps for that
+       offset. On release 1.6 the offset is 8.8 ps, and the flat reading
+       misses the 5 ps (3.6 and 3.8 ps); that is open.
      - ``make eco`` (session ``eco_hold_ff_ideal``); ideal-edge scenes of
        ``make check-flat-timing-base`` and ``-eco``;
        ``flow/scripts/port_hold_trim.tcl``; ``scripts/views_timing.tcl`` on
        the ECO's views; ``runs/20_release_1_2.rst``,
-       ``runs/23_release_1_5.rst``
+       ``runs/23_release_1_5.rst``, ``runs/24_release_1_6.rst``
    * - 2
      - Two timing gaps at ``rtx_ready`` were not traced: the flow repaired
        port paths to 35 ps of hold margin and sign-off read +1.7 ps, and

@@ -13,16 +13,17 @@ M9. Its function, ports and registers are given in the specification and in
 the interface description, and this note covers what the chip needs to
 place, clock, power, test and time it.
 
-The block is not signed off. In the release run of release 1.5 (design
-commit 744c9fb) the slice passed the sign-off command's full run, and the
+The block is not signed off. In the release run of release 1.6 (design
+commit d42c1f2) the slice passed the sign-off command's full run, and the
 base top and the ECO top, which is handed off, passed every check of it but
 their IR drop, which is open as a fault of the command, and the throughput
 goal, which is missed while every event targets one slice (section 10). The
-ECO puts three spare buffers on the base in metal, and the command's frozen
-check judged it against the base and passed. The figures come from that
-run, the project's checks of the same build and ``make views`` and ``make
-check-views`` after it (``runs/23_release_1_5.rst``; layouts s11 of the
-slice, t23 of the base top and e04 of the ECO top), unless a section names
+ECO found no spare that fit and reroutes 20 nets of the base, and the
+command's frozen check judged it against the base and passed. The figures
+come from that run, the project's checks of the same build and ``make
+views`` and ``make check-views`` after it (``runs/24_release_1_6.rst``;
+layouts s11 of the slice, t24 of the base top and e05 of the ECO top),
+unless a section names
 another run. Figures that rest on the typical-only SRAM models are
 estimates.
 
@@ -113,17 +114,19 @@ opens every gate.
 The chip must balance the block's registers against its neighbors on the
 same root. The budget and the measured figures from the top clock pin are
 given below. The measured ones come from the project's flat clock check in
-the release run of 1.5 over every register of the top and the four slices,
+the release run of 1.6 over every register of the top and the four slices,
 in the functional mode at SS aged with the extracted parasitics of both
 levels.
 
 ======================================  ==================  ==============
 Figure                                  Budget              Measured
 ======================================  ==================  ==============
-insertion delay, every register         530 to 650 ps       552.3 to
-                                                            605.6 ps
-skew over every register                120 ps              53.3 ps
-trunk on its layers, top / slice        M6-M7 / M5-M6       95.7 % / 98.0 %
+insertion delay, every register         530 to 650 ps       552.1 to
+                                                            628.0 ps
+skew over every register                120 ps              75.9 ps
+trunk on its layers, top / slice        M6-M7 / M5-M6       95.3 % / 98.0 %
+slew on clock paths, top / slices       60 ps               55.1 ps /
+                                                            53.4 ps
 ======================================  ==================  ==============
 
 Every register lies inside the window, so a chip root balanced to the
@@ -134,6 +137,12 @@ on the top alone, as sign-off and the views time it, from the mean over the
 top's registers, about 5 ps later at FF (section 7). The timing views
 carry the insertion at each corner (section 8.3). ``ring_clk`` has no
 insertion target.
+
+The slew on clock paths is the worst over every pin that ``clk`` or
+``ring_clk`` reaches, at SS aged in each mode, from the flat timing of the
+same run. Three clock buffers at the top feed loads that the tree left far
+from their leaf: the clock gates of retransmit queues 0 and 1, and a leaf
+of ``ring_clk``.
 
 4. Resets
 =========
@@ -233,7 +242,7 @@ Part                     Budget           Measured    Run
 slice grid               1.5 %            0.327 %     release run, slice sign-off (VDD,
                                                       0.288 % on VSS)
 top grid, own check      1.5 %            1.136 %     release run, make check-ir-top
-                                                      (VSS, 1.128 % on VDD)
+                                                      (VSS, 1.129 % on VDD)
 top grid, sign-off       1.5 %            4.67 %      release run, top sign-off (open,
                                                       section 10)
 block, bump to cell      3 %              1.463 %     sum of the first two rows
@@ -260,20 +269,20 @@ fakeram7_2048x39    1        2 mW        2 mW
 ==================  =======  ==========  ==========
 
 The idle-to-full cell power from the project's power check on the layouts
-of release 1.5, at TT with the activity of the bench's idle and workload
-runs, is given below (``runs/23_release_1_5.rst``). The block figure sums
+of release 1.6, at TT with the activity of the bench's idle and workload
+runs, is given below (``runs/24_release_1_6.rst``). The block figure sums
 the top and its four slices.
 
 =================  ==================  ==================  ==================
 Level              Idle                Full                Ratio
 =================  ==================  ==================  ==================
-top                1.139 mW            6.907 mW            16.49 %
+top                1.141 mW            6.893 mW            16.55 %
 each slice         0.141 to 0.150 mW   2.279 to 2.348 mW   6.18 to 6.38 %
-whole block        1.721 mW            16.203 mW           10.62 %
+whole block        1.723 mW            16.189 mW           10.64 %
 =================  ==================  ==================  ==================
 
 Both levels move cells back to a higher threshold after the last repair,
-which holds the slice at 12.12 % SLVT and the top at 6.98 %.
+which holds the slice at 12.12 % SLVT and the top at 6.88 %.
 
 While idle, the slices' trunk gates hold each slice's whole clock, so a
 slice draws little beyond leakage, and the top's clock tree runs only on its
@@ -281,7 +290,7 @@ free branch.
 
 The top's analysis gives each slice 84.4 mW, the slice's own figure for its
 18 SRAMs and its cells at TT under the bench's sustained workload (84.24 mW
-in the release run). The whole block draws 371.58 mW at TT under the same
+in the release run). The whole block draws 371.60 mW at TT under the same
 workload (release run, top sign-off). These figures rest on the SRAM estimates and are estimates too.
 
 7. Port Timing
@@ -316,35 +325,36 @@ uncertainty in, by at least 5 ps, so the block's input hold does not rest on
 the chip's driver. The port budgets count from the register at the mean
 clock arrival. Timed on the top alone, as the sign-off command and the
 views time it, that register is one of the top's; timed flat over both
-levels, the slices' registers count too and the reference falls about 5 ps
-earlier (a slice register at 307.7 ps against a top register at 312.7 ps
-at FF aged on release 1.4's layout), so every input reads about 5 ps less
-hold there. The layout holds the 5 ps in every reading. The flow repairs
+levels, the slices' registers count too and the reference falls earlier,
+by 8.8 ps at FF aged on release 1.6's layout (a slice register at 307.5 ps
+against 316.3 ps on the top alone), so every input reads that much less
+hold there. The layout holds the 5 ps on the top alone and in the views,
+but not flat (section 10). The flow repairs
 port hold after the clock tree and again after the global-route repair,
 with SLVT hold buffers; after detailed routing it times input hold with an
 ideal edge on the top alone, one corner a session as sign-off times it, and
 moves the cells that serve each input path under 12 ps alone to a higher
-threshold, keeping 8 ps of setup at SS (19 cells on release 1.5). The
+threshold, keeping 8 ps of setup at SS (8 cells on release 1.6). The
 metal-only ECO stage (section 9) then adds spare buffers on paths under
-14 ps where setup allows. The figures of release 1.5, in ps, for the worst
+14 ps where setup allows. The figures of release 1.6, in ps, for the worst
 input at FF aged:
 
 =====================================  ==========  ==========
 Measure                                Base        ECO
 =====================================  ==========  ==========
-sign-off's timing, ideal edge, worst   +12.09      +11.59
+sign-off's timing, ideal edge, worst   +12.38      +12.94
 input (the ECO stage's session)
-flat timing over both levels, ideal    +7.1        +5.7
-edge, worst input
-view read-back, ideal edge, worst      n/a         +14.4
+flat timing over both levels, ideal    +3.6        +3.8
+edge, worst input (missed)
+view read-back, ideal edge, worst      n/a         +18.7
 input
-sign-off run, worst hold, BUFx2        +13.0       +13.0
+sign-off run, worst hold, BUFx2        +10.5       +10.5
 driver (any path)
 =====================================  ==========  ==========
 
 The top's sign-off timing met every mode and corner of the ECO layout, with
-+8.5 ps of setup slack at SS aged and +13.0 ps of hold slack at FF aged.
-Flat timing over both levels left +17.9 ps of setup and +11.5 ps of hold
++12.4 ps of setup slack at SS aged and +10.5 ps of hold slack at FF aged.
+Flat timing over both levels left +21.9 ps of setup and +10.5 ps of hold
 with the specified drivers. The worst setup is the ``rtx_ready`` path into
 ``u_ring_regs.count_retransmit``, whose window is narrow: the derates count
 on the reference register's and the capture register's whole clock paths,
@@ -443,33 +453,35 @@ The SRAM timing rests on typical-only models with the derates above, so
 every figure through an SRAM is an estimate.
 
 The clock tree paths of ``clk`` in the aged views of the release run are
-given below, without derates, at the smallest input transition of the
-view's table. The top's paths run through its tree into the slices'.
+given below, from the shortest to the longest, for the rising edge,
+without derates, at the smallest input transition of the view's table.
+The top's paths run through its tree into the slices'. The rows were
+read from the views of release 1.6.
 
 =========  ==============  ==============
 Corner     Top (ps)        Slice (ps)
 =========  ==============  ==============
-SS         371 to 559      130 to 271
-TT         286 to 430      101 to 208
-FF         238 to 358      85 to 176
+SS         410 to 571      172 to 265
+TT         312 to 438      131 to 205
+FF         259 to 365      108 to 173
 =========  ==============  ==============
 
 8.4 What was run
 ----------------
 
-``make views`` ran on release 1.5's release build after the sign-off runs
+``make views`` ran on release 1.6's release build after the sign-off runs
 of ``make signoff`` and wrote every file of section 8.2 for both levels,
 the top's from its ECO layout, with each level's spare list, each timing
 view in a session of its own corner. ``make check-views``
 (``scripts/views_timing.tcl``) then read the top's netlist, SPEF and the
 SDC of each corner with the slice's Liberty view and the kit's cells of the
-same corner, linked them without an error and reported +2.3 ps of setup
-slack with the ``ss_aged`` view and +13.3 ps of hold slack with the
-``ff_aged`` view, against +8.5 ps and +13.0 ps in the ECO top's sign-off
-run. With an ideal edge at the data inputs it read +14.4 ps of hold at
-``ff_aged`` (``evt_data``; ``rtx_ready`` +17.4 ps), against +11.59 ps at
-``rtx_ready`` in sign-off's timing of the ECO stage, and +15.2 ps at
-``ff_fresh`` (``runs/23_release_1_5.rst``). The top's sign-off run
+same corner, linked them without an error and reported +7.6 ps of setup
+slack with the ``ss_aged`` view and +11.2 ps of hold slack with the
+``ff_aged`` view, against +12.4 ps and +10.5 ps in the ECO top's sign-off
+run. With an ideal edge at the data inputs it read +18.7 ps of hold at
+``ff_aged`` (``rtx_ready``; ``evt_data`` +18.8 ps), against +12.94 ps at
+``rtx_ready`` in sign-off's timing of the ECO stage, and +35.0 ps at
+``ff_fresh`` (``runs/24_release_1_6.rst``). The top's sign-off run
 compares the slice's LEF, Liberty and netlist that it reads with the
 slice's own run in its check ``levels``; the hand-off copies are written
 from the same final databases. ``make check-judged`` confirmed after
@@ -521,14 +533,16 @@ router then connects the spares, removes the wires of the changed nets and
 routes them again, with the base's layer settings. Sessions at SS and FF
 on the result must show no negative slack and no input under the minimum.
 
-On release 1.5's base the stage put spare buffers before three event
-inputs in two rounds: ``u_issue.event_bitmap[16]`` (``evt_data[80]``,
-12.89 ps), ``u_issue.event_psn[9]`` (``evt_data[49]``, 12.90 ps) and
-``u_issue.event_bitmap[57]`` (``evt_data[121]``, 13.55 ps). The
-``rtx_ready`` paths keep 8.8 to 27.4 ps of setup at SS, under the 30 ps
-that a spare BUFx2 costs there, and stay above the minimum without one
-(worst 11.59 ps at ``clockgate$_24/ENA``). The top's list of spares names
-the three in use.
+On release 1.6's base no input path was under the minimum. Four
+``rtx_ready`` endpoints were under the target by 0.36 to 1.62 ps
+(``clockgate$_23/ENA``, ``clockgate$_24/ENA``, ``u_rtx_output.skid_valid``
+and ``u_rtx_output.rtx_valid``), and no spare fit them: those paths keep
+20.6 to 23.2 ps of setup at SS, under the 30 ps that a spare BUFx2 costs
+there. The router's detailed pass of the first round, run with no spare to
+connect, rerouted 20 nets of the base, whose wires alone differ in the ECO;
+after it the ``rtx_ready`` paths read 0.56 to 0.57 ps more hold, worst
+12.94 ps at ``clockgate$_23/ENA``. Why that pass rerouted them was not
+traced. The top's list of spares names none in use.
 
 A functional change would be kept as a patch to the RTL and the testbench
 in ``eco/``, applied by make to a copy, and synthesized into the ECO's
@@ -543,7 +557,7 @@ The ECO layout has its own sign-off configuration,
 name. Its ``[frozen]`` table compares the ECO's DEF with the base's routed
 DEF and keeps the base layers (every cell in its place, fill included),
 placement, the clock tree, the logic up to buffers, the ports, the pin
-shapes, the pin order and the outline. On release 1.5's ECO the check passed 8 of 8 items, each with no change. ``make signoff`` runs the
+shapes, the pin order and the outline. On release 1.6's ECO the check passed 8 of 8 items, each with no change. ``make signoff`` runs the
 ECO's sign-off run beside the base's, with the flat timing over both levels
 (section 7) and the IR check of the ECO layout. CI builds the ECO through
 detailed routing, holds its router report and slack to the pending list and
@@ -566,22 +580,27 @@ figure and the run that gave it.
 Item                        Figure                                 Run
 ==========================  =====================================  ==================
 top IR drop, sign-off       4.22 % VDD, 4.67 % VSS against 1.5 %;  release run of
-command                     a fault of the command, with the own   release 1.5
+command                     a fault of the command, with the own   release 1.6
                             check standing in (1.136 %)
 event rate while every      below one event every two cycles,      run hot of the
 event targets one slice     since each expiry or group access of   testbench
                             that slice costs one slot; 2.0016
                             cycles per event for the hot group
-idle-to-full cell power     top 16.49 % against 15 %, after five   check-power in the
+input hold with an ideal    rtx_ready 3.6 ps on the base and       check-flat-timing-
+edge at FF aged, flat       3.8 ps on the ECO against 5 ps; on     base and -eco in
+over both levels            the top alone 12.38 and 12.94 ps, the  the release run of
+                            reference registers 8.8 ps apart       release 1.6
+                            (section 7)
+idle-to-full cell power     top 16.55 % against 15 %, after five   check-power in the
 at the top                  attempts; the slices meet it (6.38 %)  release run of
-                                                                   release 1.5
+                                                                   release 1.6
 uncaught mutants            top: 28 of 30 and 17 of 20 in control  release run of
-                            caught (bars 26 and 14); of the rest,  release 1.5
+                            caught (bars 26 and 14); of the rest,  release 1.6
                             the command proves one and three
                             equivalent at the ports and sets one
                             aside
 DRC coverage                the kit's deck on a sample of each     release run of
-                            die's 10 um windows                    release 1.5
+                            die's 10 um windows                    release 1.6
 timing views                delay arcs without derates, and the    section 8.3
                             exceptions with -through or -to left
                             out

@@ -658,6 +658,14 @@ project's flat timing measures the ideal edge in scenes of its own.
 Maximum transition is 60 ps on clock nets and 120 ps on data nets at every
 corner. SLVT cells make up at most 35% of the instances of each level.
 
+The clock limit holds at every pin that a clock reaches: buffer and gate
+inputs and outputs, register and SRAM clock pins. At the top, the tree
+builder can leave a leaf buffer beside the spine's SRAMs far from its loads,
+so after the tree a load whose estimated transition at SS comes near the
+limit is fed through buffers of its own along the wire, one for every
+60 um. The flat timing over both levels checks the limit at every
+clock-path pin in each mode and corner.
+
 9.5 Timing exceptions
 ---------------------
 
@@ -1133,7 +1141,7 @@ calella_rmc  6 logic   at the centre of the credit merge, each
 calella_rmc  4 logic   two lines of two along the spine, at one and
                        three quarters of its height
 calella_rmc  22                                                      404 (1.60 %
-                                                                     of 25,255)
+                                                                     of 25,276)
 ===========  ========  ============================================  ===========
 
 The slice's share is about 1 % of its cells. The top's is higher because a

@@ -54,6 +54,8 @@ t22    top     22          final       +13.7        0          +13.3       0    
 e03    top     22          ECO final   +13.7        0          +13.3       n/a    0        211493
 t23    top     23          final       +1.7         0          +13.3       0      0        211493
 e04    top     23          ECO final   +1.7         0          +13.3       n/a    0        211493
+t24    top     24          final       +10.7        0          +11.2       0      0        211502
+e05    top     24          ECO final   +10.7        0          +11.2       n/a    0        211502
 =====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
 
 Run t00 is the placement that the records start from, and s01 the slice as it
@@ -73,6 +75,11 @@ left the layout unchanged. Runs t23 and e04 are the layouts of release
 1.5, whose input hold trim after detailed routing moved 19 cells on input
 paths one threshold up; the flow's own setup figure is that of the
 ``rtx_ready`` path into ``count_retransmit``, which sign-off times at
-+8.8 ps. The top's area is smaller from t17 on because the
++8.8 ps. Runs t24 and e05 are the layouts of release 1.6, with clock
+buffers of their own for the three clock-net loads that the tree left far
+from their leaf; the ECO e05 used no spare, and its router pass rerouted
+20 nets of t24. A first layout with a lower clock slew target (t24a in
+``runs/24_release_1_6.rst``) was stopped after detailed routing with
+-58.8 ps of setup and is not listed. The top's area is smaller from t17 on because the
 four slices in it, counted as macros, shrank by 2,298 um2 each. n/a marks a
 figure that the stage does not have, and n/r one that was not recorded.
