@@ -172,7 +172,9 @@ export LATE_PORT_SLOW_ALLOWANCE = 28
 # detailed routing took back more than the floor kept.
 export POST_DETAIL_ROUTE_TCL       = $(FLOW_SCRIPTS)/top_post_route.tcl
 export ROUTE_HOOK_FILES            = $(FLOW_SCRIPTS)/power_recovery.tcl $(FLOW_SCRIPTS)/port_hold_trim.tcl \
-                                     $(FLOW_SCRIPTS)/eco_report.tcl $(FLOW_SCRIPTS)/eco_timing.tcl
+                                     $(FLOW_SCRIPTS)/eco_report.tcl $(FLOW_SCRIPTS)/eco_timing.tcl \
+                                     $(FLOW_SCRIPTS)/rc_extraction.tcl $(FLOW_SCRIPTS)/flat_reference.tcl \
+                                     $(SLICE_VIEWS)/rmc_slice_latency_ff.txt
 export POWER_RECOVERY_ROUTED       = 1
 export POWER_RECOVERY_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export POWER_RECOVERY_MACRO_MARGIN = 65
@@ -184,18 +186,27 @@ export POWER_RECOVERY_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 export POWER_RECOVERY_MAX_SLEW     = 105
 export POWER_RECOVERY_DESIGN_SLEW  = 120
 
-# Input hold trim on the routed top (port_hold_trim.tcl), timed on the top
-# alone with an ideal input edge at FF, as sign-off times it. Timed flat over
-# both levels, the port budgets' reference register is the one at the mean
-# clock arrival over the slices' registers as well, which came 5.0 ps earlier
-# at FF on release 1.4's layout (a slice register at 307.7 ps against a
-# top register at 312.7 ps), so that every input path read 4.9 to 5.0 ps
-# less there: 3.0 ps at evt_data[49] and 3.9 ps at rtx_ready against 8.0 and
-# 8.8 ps on the top alone. The target is the specification's 5 ps, 6 ps for
-# that reference and 1 ps of margin. The rtx_ready paths keep 20 to 35 ps of
-# setup at SS, so the trim moves their own cells one threshold up at a time
-# (about 1.5 ps of hold for 5 ps of setup each) and keeps 8 ps of setup.
-export PORT_HOLD_TRIM_TARGET       = 12
+# Input hold trim on the routed top (port_hold_trim.tcl), timed with an
+# ideal input edge at FF as the flat timing over both levels reads it. Its
+# port budgets count from the register nearest the mean clock arrival over
+# the slices' registers as well, which lies earlier than the top's own
+# reference by an amount that follows the layout: 5.0 ps on release 1.4's,
+# 8.8 ps on release 1.6's, where a clock-path slew buffer moved the top's
+# mean later. A fixed allowance of 6 ps for it left 3.6 ps at rtx_ready
+# there. The trim measures the offset on the layout of each round instead
+# (flat_reference.tcl), from the slice's register latencies at FF
+# (rmc_slice_latency_ff.txt, written with the slice's views), and bounds it
+# by the earliest register within 0.25 ps of the mean.
+#
+# The target is the specification's 5 ps, 0.2 ps for the estimate, which
+# read each slice register up to 0.16 ps late against the flat timing, and
+# 1 ps of margin; the ECO's minimum lies 1 ps under it (tools/eco.mk). The
+# rtx_ready paths keep 20 to 35 ps of setup at SS, so the trim moves their
+# own cells one threshold up at a time (about 1.5 ps of hold for 5 ps of
+# setup each) and keeps 8 ps of setup.
+export PORT_HOLD_TRIM_TARGET       = 6.2
+export PORT_HOLD_TRIM_BLOCK_LATENCY = rmc_slice $(SLICE_VIEWS)/rmc_slice_latency_ff.txt
+export PORT_HOLD_TRIM_FLAT_WINDOW  = 0.25
 export PORT_HOLD_TRIM_SETUP_FLOOR  = 8
 export PORT_HOLD_TRIM_ROUNDS       = 4
 export PORT_HOLD_TRIM_TIMER        = openroad

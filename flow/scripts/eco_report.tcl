@@ -12,6 +12,23 @@ puts [format "eco %s %s: worst setup %.2f ps, worst hold %.2f ps" $corner \
         [expr { $ideal ? "ideal edge" : "driven" }] $setup $hold]
 
 # ------------------------------------------------------------------------------
+# Flat reference
+# ------------------------------------------------------------------------------
+# With ECO_BLOCK_LATENCY, every input path is judged as the flat timing over
+# both levels reads it: the slack on the top alone less the offset of the
+# port budgets' reference register (flat_reference.tcl), where that offset
+# is positive. The targets of the ECO and of the trim are then on that
+# figure, measured on this layout.
+set offsets [dict create]
+if { [info exists ::env(ECO_BLOCK_LATENCY)] } {
+  if { !$ideal } {
+    error "eco: the flat reference serves the input hold with an ideal edge only"
+  }
+  source $::env(FLOW_SCRIPTS)/flat_reference.tcl
+  set offsets [flat_reference::offsets $::env(ECO_FLAT_WINDOW)]
+}
+
+# ------------------------------------------------------------------------------
 # Input paths, worst first
 # ------------------------------------------------------------------------------
 set rows {}
@@ -21,8 +38,15 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_c
   if { $port in {clk ring_clk} } {
     continue
   }
-  lappend rows [list [get_full_name [get_property $path endpoint]] \
-                  [expr { [get_property $path slack] }] $port]
+  set slack [get_property $path slack]
+  if { [dict size $offsets] } {
+    set clock [get_name [get_property $path startpoint_clock]]
+    if { ![dict exists $offsets $clock] } {
+      error "eco: no flat reference for $clock, the clock of $port"
+    }
+    set slack [expr { $slack - max(0.0, [dict get $offsets $clock]) }]
+  }
+  lappend rows [list [get_full_name [get_property $path endpoint]] $slack $port]
 }
 if { [llength $rows] == 0 } {
   error "eco: no hold path from an input"
@@ -53,8 +77,9 @@ foreach row $rows {
   }
 }
 set worst_input [lindex $rows 0 1]
-puts [format "eco %s %s: worst input hold %.2f ps" $corner \
-        [expr { $ideal ? "ideal edge" : "driven" }] $worst_input]
+puts [format "eco %s %s: worst input hold %.2f ps%s" $corner \
+        [expr { $ideal ? "ideal edge" : "driven" }] $worst_input \
+        [expr { [dict size $offsets] ? " as the flat timing reads it" : "" }]]
 
 # ------------------------------------------------------------------------------
 # Setup slack of each input path's endpoint, from any startpoint

@@ -19,16 +19,9 @@ read_def $::env(ECO_DEF)
 # ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------
-# The technology LEF gives the cuts no resistance. The platform's values
-# (setRC.tcl, in kOhm there) go in as ohms before extraction.
+source $::env(FLOW_SCRIPTS)/rc_extraction.tcl
 set spef [file join $::env(ECO_WORK) eco_[pid].spef]
-set tech [ord::get_db_tech]
-foreach { layer ohms } { V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3 } {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+extract_as_signoff $spef
 read_spef $spef
 
 # ------------------------------------------------------------------------------

@@ -16,10 +16,14 @@
 # at an endpoint whose setup falls under the floor are taken back, and that
 # endpoint is left as it is.
 #
-# The target is on the top alone, as sign-off times it. Timed flat over both
-# levels, the port budgets' reference register is the mean over the slices'
-# registers too, and the same paths read less (PORT_HOLD_TRIM_TARGET in
-# config.mk).
+# The target is on the figure that the flat timing over both levels reads.
+# There the port budgets' reference register is the one nearest the mean
+# clock arrival over the slices' registers as well, and every input path
+# reads less than on the top alone by the difference of the two references.
+# The hold session measures that difference on the layout of the round
+# (flat_reference.tcl, with the slice's register latencies of
+# PORT_HOLD_TRIM_BLOCK_LATENCY) and judges each path by the top-alone slack
+# less it.
 
 namespace eval port_hold_trim {}
 
@@ -64,7 +68,9 @@ proc port_hold_trim::time_layout { dir round target } {
   set tool $::env(PORT_HOLD_TRIM_TIMER)
   set report [file join $::env(FLOW_SCRIPTS_DIR) eco_report.tcl]
   set hold_cmd [concat env $common [list ECO_LIBS=$::env(FAST_LIB_FILES) ECO_CORNER=FF ECO_IDEAL=1 \
-                                      ECO_WORK_LIST=$short_file] \
+                                      ECO_WORK_LIST=$short_file \
+                                      ECO_BLOCK_LATENCY=$::env(PORT_HOLD_TRIM_BLOCK_LATENCY) \
+                                      ECO_FLAT_WINDOW=$::env(PORT_HOLD_TRIM_FLAT_WINDOW)] \
                   [list $tool -threads 4 -exit -no_init -no_splash $report]]
   set setup_cmd [concat env $common [list ECO_LIBS=$::env(SLOW_LIB_FILES) ECO_CORNER=SS ECO_IDEAL=0 \
                                        ECO_SETUP_FILE=$setup_file] \
@@ -80,8 +86,8 @@ proc port_hold_trim::time_layout { dir round target } {
   foreach log [list $hold_log $setup_log] {
     set source [open $log]
     foreach line [split [read $source] "\n"] {
-      if { [regexp {^eco (FF|SS) .*: worst} $line] } {
-        puts "port hold trim round $round: [string range $line 4 end]"
+      if { [regexp {^eco (FF|SS) .*: worst} $line] || [regexp {^flat reference \S+:} $line] } {
+        puts "port hold trim round $round: [regsub {^eco } $line {}]"
       }
     }
     close $source
