@@ -12,21 +12,28 @@ ECO_CORES   ?= 8
 ECO_TIMER   ?= openroad
 
 # Hold slack of every input path with an ideal edge at FF, hold uncertainty
-# in, on the top alone as sign-off times it. Every path must reach the
-# minimum, and a path under the target takes a spare where its setup slack
-# allows. The minimum is the specification's 5 ps and the 6 ps by which the
-# flat timing over both levels reads less, since its port budgets count from
-# a register at the mean over the slices' registers too (PORT_HOLD_TRIM_TARGET
-# in the top's config.mk); the target is 3 ps above it.
-ECO_HOLD_TARGET ?= 14
-ECO_HOLD_MIN    ?= 11
+# in, as the flat timing over both levels reads it: the slack on the top
+# alone, less the offset of the port budgets' reference register that the
+# flat timing takes, measured on the layout of each round
+# (flow/scripts/flat_reference.tcl, from the slice's register latencies).
+# Every path must reach the minimum, and a path under the target takes a
+# spare where its setup slack allows. The minimum is the specification's
+# 5 ps and 0.2 ps for the estimate (PORT_HOLD_TRIM_TARGET in the top's
+# config.mk); the target is 3 ps above it.
+ECO_HOLD_TARGET ?= 8.2
+ECO_HOLD_MIN    ?= 5.2
+ECO_FLAT_WINDOW ?= 0.25
+ECO_BLOCK_LATENCY = rmc_slice $(rmc_slice_RESULTS)/rmc_slice_latency_ff.txt
+ECO_FLAT = ECO_BLOCK_LATENCY="$(ECO_BLOCK_LATENCY)" ECO_FLAT_WINDOW=$(ECO_FLAT_WINDOW)
 
 ECO_SCRIPTS = $(PROJECT_ROOT)/flow/scripts/eco_input_hold.tcl \
               $(PROJECT_ROOT)/flow/scripts/eco_report.tcl \
               $(PROJECT_ROOT)/flow/scripts/eco_timing.tcl \
               $(PROJECT_ROOT)/flow/scripts/eco_spares.tcl \
               $(PROJECT_ROOT)/flow/scripts/route_layers.tcl \
-              $(PROJECT_ROOT)/flow/scripts/route_adjust.tcl
+              $(PROJECT_ROOT)/flow/scripts/route_adjust.tcl \
+              $(PROJECT_ROOT)/flow/scripts/rc_extraction.tcl \
+              $(PROJECT_ROOT)/flow/scripts/flat_reference.tcl
 
 ECO_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 ECO_FAST_LIBS  = $(FF_LIBS) $(ECO_MACRO_LIBS) $(rmc_slice_RESULTS)/rmc_slice_fast.lib
@@ -35,7 +42,7 @@ ECO_SLOW_LIBS  = $(SS_LIBS) $(ECO_MACRO_LIBS) $(rmc_slice_RESULTS)/rmc_slice_slo
 # Everything the ECO stage reads, by content
 ECO_INPUTS = $(calella_rmc_RESULTS)/6_final.odb $(calella_rmc_RESULTS)/6_final.def \
              $(calella_rmc_RESULTS)/6_final.sdc $(ECO_SCRIPTS) $(calella_rmc_SDC) \
-             $(ECO_FAST_LIBS) $(ECO_SLOW_LIBS) $(calella_rmc_LEFS)
+             $(ECO_FAST_LIBS) $(ECO_SLOW_LIBS) $(calella_rmc_LEFS) $(lastword $(ECO_BLOCK_LATENCY))
 
 ECO_ROUNDS = 1 2 3
 ECO_ENV = ECO_SDC=$(calella_rmc_SDC) ECO_WORK=$(ECO_WORK)/work ECO_LEFS="$(calella_rmc_LEFS)" \
@@ -88,14 +95,14 @@ ECO_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) -f Makefile \
 $(ECO_LEVEL)-route: calella_rmc-final
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/work $(ECO_WORK)/logs
 	cat $(ECO_INPUTS) | sha1sum > $(ECO_WORK)/inputs.sha1.new
-	echo "$(ECO_HOLD_TARGET) $(ECO_HOLD_MIN) $(ECO_CORES)" | sha1sum >> $(ECO_WORK)/inputs.sha1.new
+	echo "$(ECO_HOLD_TARGET) $(ECO_HOLD_MIN) $(ECO_FLAT_WINDOW) $(ECO_CORES)" | sha1sum >> $(ECO_WORK)/inputs.sha1.new
 	if cmp -s $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1 && [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  echo "eco: inputs unchanged"; \
 	else \
 	  rm -f $(ECO_WORK)/inputs.sha1 $(ECO_RESULTS)/6_* $(ECO_WORK)/work/* $(ECO_WORK)/logs/*.log; \
 	  odb=$(calella_rmc_RESULTS)/6_final.odb; def=$(calella_rmc_RESULTS)/6_final.def; \
 	  for round in $(ECO_ROUNDS); do \
-	    $(call eco_timing,hold_ff_ideal_$$round,FF,1,$$def,ECO_WORK_LIST=$(ECO_WORK)/work/short_$$round.txt) && \
+	    $(call eco_timing,hold_ff_ideal_$$round,FF,1,$$def,$(ECO_FLAT) ECO_WORK_LIST=$(ECO_WORK)/work/short_$$round.txt) && \
 	    { [ -s $(ECO_WORK)/work/short_$$round.txt ] || \
 	      { echo "eco round $$round: no input path under $(ECO_HOLD_TARGET) ps, layout unchanged" \
 	        > $(ECO_WORK)/logs/eco_round_$$round.log; break; }; } && \
@@ -107,10 +114,10 @@ $(ECO_LEVEL)-route: calella_rmc-final
 	  cp $(calella_rmc_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  $(call eco_timing,eco_setup_ss,SS,0,$$def,ECO_REQUIRE=1) && \
 	  $(call eco_timing,eco_hold_ff,FF,0,$$def,ECO_REQUIRE=1) && \
-	  $(call eco_timing,eco_hold_ff_ideal,FF,1,$$def,ECO_REQUIRE=1) && \
+	  $(call eco_timing,eco_hold_ff_ideal,FF,1,$$def,$(ECO_FLAT) ECO_REQUIRE=1) && \
 	  mv $(ECO_WORK)/inputs.sha1.new $(ECO_WORK)/inputs.sha1; \
 	fi
-	grep -hE '^eco' $(ECO_WORK)/logs/eco_round_*.log $(addprefix $(ECO_WORK)/logs/,$(addsuffix .log,eco_setup_ss eco_hold_ff eco_hold_ff_ideal))
+	grep -hE '^(eco|flat reference)' $(ECO_WORK)/logs/eco_round_*.log $(addprefix $(ECO_WORK)/logs/,$(addsuffix .log,eco_setup_ss eco_hold_ff eco_hold_ff_ideal))
 
 $(ECO_LEVEL)-finish: $(ECO_LEVEL)-route
 	[ -f $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb ] || \

@@ -198,7 +198,8 @@ $(foreach level,rmc_slice calella_rmc,$(eval $(call pnr_level,$(level))))
 SLICE_VIEWS = $(rmc_slice_RESULTS)/rmc_slice.lef \
               $(rmc_slice_RESULTS)/rmc_slice_slow.lib \
               $(rmc_slice_RESULTS)/rmc_slice_fast.lib \
-              $(rmc_slice_RESULTS)/rmc_slice_typical.lib
+              $(rmc_slice_RESULTS)/rmc_slice_typical.lib \
+              $(SLICE_LATENCY)
 calella_rmc_VIEWS_READ = $(SLICE_VIEWS)
 calella_rmc-inputs: slice-views
 
@@ -206,6 +207,39 @@ calella_rmc-inputs: slice-views
 slice-views:
 	test -f $(rmc_slice_RESULTS)/6_final.odb || $(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk rmc_slice-finish
 	$(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk rmc_slice-views
+	$(MAKE) -f $(PROJECT_ROOT)/tools/pnr.mk slice-latency
+
+# Clock latency of every slice register at FF, by the transition at the
+# slice's clock pin (flow/scripts/block_latency.tcl). The top's input hold
+# trim and its ECO place the slices' registers with it, to find the port
+# budgets' reference as the flat timing over both levels finds it. Written
+# again only when the content of an input changed. It runs in OpenROAD, as
+# the ECO's timing does: the router's build lacks the analysis type and
+# guesses the layers' resistance where the pattern rules give it.
+SLICE_LATENCY_TIMER ?= openroad
+SLICE_LATENCY = $(rmc_slice_RESULTS)/rmc_slice_latency_ff.txt
+SLICE_LATENCY_INPUTS = $(rmc_slice_RESULTS)/6_final.def $(rmc_slice_SDC) \
+                       $(PROJECT_ROOT)/flow/scripts/block_latency.tcl \
+                       $(PROJECT_ROOT)/flow/scripts/rc_extraction.tcl \
+                       $(FF_LIBS) $(rmc_slice_MACRO_LIBS) $(rmc_slice_LEFS)
+.PHONY: slice-latency
+slice-latency:
+	cat $(SLICE_LATENCY_INPUTS) | sha1sum > $(SLICE_LATENCY).inputs.new
+	if cmp -s $(SLICE_LATENCY).inputs.new $(SLICE_LATENCY).inputs && [ -s $(SLICE_LATENCY) ]; then \
+	  echo "slice latency: inputs unchanged"; \
+	else \
+	  env LATENCY_LIBS="$(FF_LIBS) $(rmc_slice_MACRO_LIBS)" LATENCY_LEFS="$(rmc_slice_LEFS)" \
+	    LATENCY_DEF=$(rmc_slice_RESULTS)/6_final.def LATENCY_SDC=$(rmc_slice_SDC) \
+	    LATENCY_OUT=$(SLICE_LATENCY).new LATENCY_CLOCK_PORT=clk LATENCY_SLEWS="10 25 40 55 70" \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_SCRIPTS=$(PROJECT_ROOT)/flow/scripts \
+	    timeout 1800 $(SLICE_LATENCY_TIMER) -threads 4 -exit -no_init -no_splash \
+	    $(PROJECT_ROOT)/flow/scripts/block_latency.tcl \
+	    > $(rmc_slice_WORK)/slice_latency.log 2>&1 \
+	    || { grep -E '^(block latency|\[ERROR|Error)' $(rmc_slice_WORK)/slice_latency.log | tail -n 20; exit 1; }; \
+	  grep -E '^block latency' $(rmc_slice_WORK)/slice_latency.log; \
+	  cmp -s $(SLICE_LATENCY).new $(SLICE_LATENCY) || cp $(SLICE_LATENCY).new $(SLICE_LATENCY); \
+	  mv $(SLICE_LATENCY).inputs.new $(SLICE_LATENCY).inputs; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Hand-off views
