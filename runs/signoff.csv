@@ -14,7 +14,7 @@ calella_rmc,hold_slack_ns,0.010486
 calella_rmc,max_delays_ns,35.124
 calella_rmc,period_ns,0.854
 calella_rmc,power_mw,371.585
-calella_rmc,setup_slack_ns,0.011172
+calella_rmc,setup_slack_ns,0.008186
 calella_rmc,synth_cells,14159
 calella_rmc,timed_endpoints,36252
 calella_rmc,wire_length_um,400699
@@ -33,7 +33,7 @@ calella_rmc_eco,hold_slack_ns,0.010487
 calella_rmc_eco,max_delays_ns,35.124
 calella_rmc_eco,period_ns,0.854
 calella_rmc_eco,power_mw,371.585
-calella_rmc_eco,setup_slack_ns,0.012371
+calella_rmc_eco,setup_slack_ns,0.009388
 calella_rmc_eco,synth_cells,14159
 calella_rmc_eco,timed_endpoints,36252
 calella_rmc_eco,wire_length_um,400709
