@@ -416,15 +416,18 @@ release 1.2 or stays open with its figure.
        cells where an input path falls short, and the requirement on the
        chip's driver is withdrawn. The flat timing's port budgets count
        from a register at the mean over the slices' registers too, earlier
-       than the top's, so the top's route stage trims port-path cells to a
-       higher threshold and the ECO adds spares with a fixed 6 ps for that
-       offset. On release 1.6 the offset is 8.8 ps, and the flat reading
-       misses the 5 ps (3.6 and 3.8 ps); that is open.
+       than the top's. A fixed 6 ps for that offset held until release 1.6,
+       whose offset of 8.8 ps left 3.6 and 3.8 ps flat. Since release 1.7
+       the top's route stage, which trims port-path cells to a higher
+       threshold, and the ECO, which adds spares, measure the offset on the
+       layout that they time and judge each input by the flat figure: 5.7
+       ps on the base and 6.0 ps on the ECO flat, 18.8 ps in the views.
      - ``make eco`` (session ``eco_hold_ff_ideal``); ideal-edge scenes of
        ``make check-flat-timing-base`` and ``-eco``;
-       ``flow/scripts/port_hold_trim.tcl``; ``scripts/views_timing.tcl`` on
-       the ECO's views; ``runs/20_release_1_2.rst``,
-       ``runs/23_release_1_5.rst``, ``runs/24_release_1_6.rst``
+       ``flow/scripts/port_hold_trim.tcl``, ``flow/scripts/flat_reference.tcl``;
+       ``scripts/views_timing.tcl`` on the ECO's views;
+       ``runs/20_release_1_2.rst``, ``runs/23_release_1_5.rst``,
+       ``runs/24_release_1_6.rst``, ``runs/25_release_1_7.rst``
    * - 2
      - Two timing gaps at ``rtx_ready`` were not traced: the flow repaired
        port paths to 35 ps of hold margin and sign-off read +1.7 ps, and

@@ -13,16 +13,16 @@ M9. Its function, ports and registers are given in the specification and in
 the interface description, and this note covers what the chip needs to
 place, clock, power, test and time it.
 
-The block is not signed off. In the release run of release 1.6 (design
-commit d42c1f2) the slice passed the sign-off command's full run, and the
+The block is not signed off. In the release run of release 1.7 (design
+commit 3392a83) the slice passed the sign-off command's full run, and the
 base top and the ECO top, which is handed off, passed every check of it but
 their IR drop, which is open as a fault of the command, and the throughput
 goal, which is missed while every event targets one slice (section 10). The
 ECO found no spare that fit and reroutes 20 nets of the base, and the
 command's frozen check judged it against the base and passed. The figures
 come from that run, the project's checks of the same build and ``make
-views`` and ``make check-views`` after it (``runs/24_release_1_6.rst``;
-layouts s11 of the slice, t24 of the base top and e05 of the ECO top),
+views`` and ``make check-views`` after it (``runs/25_release_1_7.rst``;
+layouts s11 of the slice, t25 of the base top and e06 of the ECO top),
 unless a section names
 another run. Figures that rest on the typical-only SRAM models are
 estimates.
@@ -114,7 +114,7 @@ opens every gate.
 The chip must balance the block's registers against its neighbors on the
 same root. The budget and the measured figures from the top clock pin are
 given below. The measured ones come from the project's flat clock check in
-the release run of 1.6 over every register of the top and the four slices,
+the release run of 1.7 over every register of the top and the four slices,
 in the functional mode at SS aged with the extracted parasitics of both
 levels.
 
@@ -269,8 +269,8 @@ fakeram7_2048x39    1        2 mW        2 mW
 ==================  =======  ==========  ==========
 
 The idle-to-full cell power from the project's power check on the layouts
-of release 1.6, at TT with the activity of the bench's idle and workload
-runs, is given below (``runs/24_release_1_6.rst``). The block figure sums
+of release 1.7, at TT with the activity of the bench's idle and workload
+runs, is given below (``runs/25_release_1_7.rst``). The block figure sums
 the top and its four slices.
 
 =================  ==================  ==================  ==================
@@ -282,7 +282,7 @@ whole block        1.723 mW            16.189 mW           10.64 %
 =================  ==================  ==================  ==================
 
 Both levels move cells back to a higher threshold after the last repair,
-which holds the slice at 12.12 % SLVT and the top at 6.88 %.
+which holds the slice at 12.12 % SLVT and the top at 6.84 %.
 
 While idle, the slices' trunk gates hold each slice's whole clock, so a
 slice draws little beyond leakage, and the top's clock tree runs only on its
@@ -326,37 +326,46 @@ the chip's driver. The port budgets count from the register at the mean
 clock arrival. Timed on the top alone, as the sign-off command and the
 views time it, that register is one of the top's; timed flat over both
 levels, the slices' registers count too and the reference falls earlier,
-by 8.8 ps at FF aged on release 1.6's layout (a slice register at 307.5 ps
-against 316.3 ps on the top alone), so every input reads that much less
-hold there. The layout holds the 5 ps on the top alone and in the views,
-but not flat (section 10). The flow repairs
-port hold after the clock tree and again after the global-route repair,
-with SLVT hold buffers; after detailed routing it times input hold with an
-ideal edge on the top alone, one corner a session as sign-off times it, and
-moves the cells that serve each input path under 12 ps alone to a higher
-threshold, keeping 8 ps of setup at SS (8 cells on release 1.6). The
-metal-only ECO stage (section 9) then adds spare buffers on paths under
-14 ps where setup allows. The figures of release 1.6, in ps, for the worst
-input at FF aged:
+by about 9.1 ps at FF aged on release 1.7's ECO layout (15.06 ps on the top
+alone, 6.0 ps flat at ``rtx_ready``), so every input reads that much less
+hold there. The offset follows the layout: it was 5.0 ps on
+release 1.4's and 8.8 ps on release 1.6's. The flow repairs port hold after
+the clock tree and again after the global-route repair, with SLVT hold
+buffers. After detailed routing it times input hold with an ideal edge on
+the top alone, one corner a session as sign-off times it, and judges each
+input path by that slack less the offset measured on the same layout: the
+slices' registers stand at the arrival on each slice's clock pin plus
+their latencies from the slice's own layout, and the earliest register
+within 0.25 ps of the mean over both levels bounds the flat reference. It
+moves the cells that serve each input path under 6.2 ps so judged to a
+higher threshold, keeping 8 ps of setup at SS (18 cells on release 1.7).
+The metal-only ECO stage (section 9) then adds spare buffers on paths
+under 8.2 ps where setup allows, and stops on any under 5.2 ps. The
+figures of release 1.7, in ps, for the worst input at FF aged:
 
 =====================================  ==========  ==========
 Measure                                Base        ECO
 =====================================  ==========  ==========
-sign-off's timing, ideal edge, worst   +12.38      +12.94
+sign-off's timing, ideal edge, worst   +14.50      +15.06
 input (the ECO stage's session)
-flat timing over both levels, ideal    +3.6        +3.8
-edge, worst input (missed)
-view read-back, ideal edge, worst      n/a         +18.7
+offset of the flat reference,          8.94        9.54
+measured bound
+the flow's estimate of the flat        +5.56       +5.52
+figure
+flat timing over both levels, ideal    +5.7        +6.0
+edge, worst input
+view read-back, ideal edge, worst      n/a         +18.8
 input
 sign-off run, worst hold, BUFx2        +10.5       +10.5
 driver (any path)
 =====================================  ==========  ==========
 
 The top's sign-off timing met every mode and corner of the ECO layout, with
-+12.4 ps of setup slack at SS aged and +10.5 ps of hold slack at FF aged.
-Flat timing over both levels left +21.9 ps of setup and +10.5 ps of hold
-with the specified drivers. The worst setup is the ``rtx_ready`` path into
-``u_ring_regs.count_retransmit``, whose window is narrow: the derates count
++9.4 ps of setup slack at SS aged and +10.5 ps of hold slack at FF aged.
+Flat timing over both levels left +18.1 ps of setup and +10.5 ps of hold
+with the specified drivers. The worst setup is now the ``rtx_ready`` path
+into ``clockgate$_23/ENA``, where the input hold trim stopped at its 8 ps
+setup floor; ``rtx_ready``'s window is narrow: the derates count
 on the reference register's and the capture register's whole clock paths,
 and a BUFx2 in front of the register cost about 16 ps of setup at SS in
 SLVT for 9 ps of hold at FF, and each threshold step up of one of its
@@ -456,7 +465,8 @@ The clock tree paths of ``clk`` in the aged views of the release run are
 given below, from the shortest to the longest, for the rising edge,
 without derates, at the smallest input transition of the view's table.
 The top's paths run through its tree into the slices'. The rows were
-read from the views of release 1.6.
+read from the views of release 1.6; release 1.7's clock tree is the same,
+wire for wire.
 
 =========  ==============  ==============
 Corner     Top (ps)        Slice (ps)
@@ -469,19 +479,20 @@ FF         259 to 365      108 to 173
 8.4 What was run
 ----------------
 
-``make views`` ran on release 1.6's release build after the sign-off runs
+``make views`` ran on release 1.7's release build after the sign-off runs
 of ``make signoff`` and wrote every file of section 8.2 for both levels,
 the top's from its ECO layout, with each level's spare list, each timing
 view in a session of its own corner. ``make check-views``
 (``scripts/views_timing.tcl``) then read the top's netlist, SPEF and the
 SDC of each corner with the slice's Liberty view and the kit's cells of the
-same corner, linked them without an error and reported +7.6 ps of setup
+same corner, linked them without an error and reported +5.1 ps of setup
 slack with the ``ss_aged`` view and +11.2 ps of hold slack with the
-``ff_aged`` view, against +12.4 ps and +10.5 ps in the ECO top's sign-off
-run. With an ideal edge at the data inputs it read +18.7 ps of hold at
-``ff_aged`` (``rtx_ready``; ``evt_data`` +18.8 ps), against +12.94 ps at
-``rtx_ready`` in sign-off's timing of the ECO stage, and +35.0 ps at
-``ff_fresh`` (``runs/24_release_1_6.rst``). The top's sign-off run
+``ff_aged`` view, against +9.4 ps and +10.5 ps in the ECO top's sign-off
+run. With an ideal edge at the data inputs it read +18.8 ps of hold at
+``ff_aged`` (``evt_data``; ``rtx_ready`` +20.8 ps), against +15.06 ps at
+``rtx_ready`` in sign-off's timing of the ECO stage, and +36.1 ps at
+``ff_fresh`` (``runs/25_release_1_7.rst``). Why the views read setup 4.3 ps
+under the sign-off run was not traced. The top's sign-off run
 compares the slice's LEF, Liberty and netlist that it reads with the
 slice's own run in its check ``levels``; the hand-off copies are written
 from the same final databases. ``make check-judged`` confirmed after
@@ -519,11 +530,13 @@ The ECO stage adds hold delay on input paths. Each round times the
 current layout in openroad at FF with an ideal edge at the data inputs, on
 an extraction with the kit's rules and the SDC sourced on that extraction,
 which is how the sign-off command times the top. Flat over both levels the
-same paths read about 5 to 6 ps less, because there the port budgets'
-reference register is the one at the mean clock arrival over the slices'
-registers as well (section 7). The stage's minimum is therefore 11 ps, the
-specification's 5 ps and 6 ps for that reference, and its target 14 ps.
-Every input path under the target takes a spare in front of its endpoint.
+same paths read less, because there the port budgets' reference register
+is the one nearest the mean clock arrival over the slices' registers as
+well (section 7). Each session therefore measures that offset on its
+layout and judges every input by the top-alone slack less it. The stage's
+minimum is 5.2 ps on that figure, the specification's 5 ps and 0.2 ps for
+the estimate, and its target 8.2 ps. Every input path under the target
+takes a spare in front of its endpoint.
 The spare kinds are tried in order of the hold they add (BUFx2, then
 HB1xp67 to HB4xp67). A kind that covers the shortfall offers its nearest
 free spare within 40 um, and the first offer whose setup cost at SS, taken
@@ -533,16 +546,18 @@ router then connects the spares, removes the wires of the changed nets and
 routes them again, with the base's layer settings. Sessions at SS and FF
 on the result must show no negative slack and no input under the minimum.
 
-On release 1.6's base no input path was under the minimum. Four
-``rtx_ready`` endpoints were under the target by 0.36 to 1.62 ps
-(``clockgate$_23/ENA``, ``clockgate$_24/ENA``, ``u_rtx_output.skid_valid``
-and ``u_rtx_output.rtx_valid``), and no spare fit them: those paths keep
-20.6 to 23.2 ps of setup at SS, under the 30 ps that a spare BUFx2 costs
-there. The router's detailed pass of the first round, run with no spare to
+On release 1.7's base no input path was under the minimum (worst 5.56 ps
+on the flat figure, with an offset of 8.94 ps). Four ``rtx_ready``
+endpoints were under the target by 0.06 to 2.64 ps (``clockgate$_23/ENA``,
+``clockgate$_24/ENA``, ``u_rtx_output.skid_valid`` and
+``u_rtx_output.rtx_valid``), and no spare fit them: those paths keep 8.2
+to 14.5 ps of setup at SS, under the 30 ps that a spare BUFx2 costs there.
+The router's detailed pass of the first round, run with no spare to
 connect, rerouted 20 nets of the base, whose wires alone differ in the ECO;
-after it the ``rtx_ready`` paths read 0.56 to 0.57 ps more hold, worst
-12.94 ps at ``clockgate$_23/ENA``. Why that pass rerouted them was not
-traced. The top's list of spares names none in use.
+after it the ``rtx_ready`` paths read about 0.56 ps more hold on the top
+alone, and the top's own reference register moved 0.61 ps later (offset
+9.54 ps), worst 5.52 ps on the flat figure and 6.0 ps in the flat timing.
+Why that pass rerouted them was not traced. The top's list of spares names none in use.
 
 A functional change would be kept as a patch to the RTL and the testbench
 in ``eco/``, applied by make to a copy, and synthesized into the ECO's
@@ -557,7 +572,7 @@ The ECO layout has its own sign-off configuration,
 name. Its ``[frozen]`` table compares the ECO's DEF with the base's routed
 DEF and keeps the base layers (every cell in its place, fill included),
 placement, the clock tree, the logic up to buffers, the ports, the pin
-shapes, the pin order and the outline. On release 1.6's ECO the check passed 8 of 8 items, each with no change. ``make signoff`` runs the
+shapes, the pin order and the outline. On release 1.7's ECO the check passed 8 of 8 items, each with no change. ``make signoff`` runs the
 ECO's sign-off run beside the base's, with the flat timing over both levels
 (section 7) and the IR check of the ECO layout. CI builds the ECO through
 detailed routing, holds its router report and slack to the pending list and
@@ -568,7 +583,7 @@ written from the ECO layout.
 netlist byte for byte with the base's, judged the ECO of release 1.3 (design
 commit 29b74e0), which left the base unchanged. It stays in the Makefile,
 outside ``make signoff`` and CI, and fails on an ECO that changes the base,
-as those of releases 1.4 and 1.5 do.
+as those of releases 1.4 to 1.7 do.
 
 10. Known Limits and Open Items
 ===============================
@@ -580,27 +595,22 @@ figure and the run that gave it.
 Item                        Figure                                 Run
 ==========================  =====================================  ==================
 top IR drop, sign-off       4.22 % VDD, 4.67 % VSS against 1.5 %;  release run of
-command                     a fault of the command, with the own   release 1.6
+command                     a fault of the command, with the own   release 1.7
                             check standing in (1.136 %)
 event rate while every      below one event every two cycles,      run hot of the
 event targets one slice     since each expiry or group access of   testbench
                             that slice costs one slot; 2.0016
                             cycles per event for the hot group
-input hold with an ideal    rtx_ready 3.6 ps on the base and       check-flat-timing-
-edge at FF aged, flat       3.8 ps on the ECO against 5 ps; on     base and -eco in
-over both levels            the top alone 12.38 and 12.94 ps, the  the release run of
-                            reference registers 8.8 ps apart       release 1.6
-                            (section 7)
 idle-to-full cell power     top 16.55 % against 15 %, after five   check-power in the
 at the top                  attempts; the slices meet it (6.38 %)  release run of
-                                                                   release 1.6
+                                                                   release 1.7
 uncaught mutants            top: 28 of 30 and 17 of 20 in control  release run of
-                            caught (bars 26 and 14); of the rest,  release 1.6
+                            caught (bars 26 and 14); of the rest,  release 1.7
                             the command proves one and three
                             equivalent at the ports and sets one
                             aside
 DRC coverage                the kit's deck on a sample of each     release run of
-                            die's 10 um windows                    release 1.6
+                            die's 10 um windows                    release 1.7
 timing views                delay arcs without derates, and the    section 8.3
                             exceptions with -through or -to left
                             out

@@ -56,6 +56,8 @@ t23    top     23          final       +1.7         0          +13.3       0    
 e04    top     23          ECO final   +1.7         0          +13.3       n/a    0        211493
 t24    top     24          final       +10.7        0          +11.2       0      0        211502
 e05    top     24          ECO final   +10.7        0          +11.2       n/a    0        211502
+t25    top     25          final       +8.1         0          +11.2       0      0        211502
+e06    top     25          ECO final   +8.1         0          +11.2       n/a    0        211502
 =====  ======  ==========  ==========  ===========  =========  ==========  =====  =======  ======
 
 Run t00 is the placement that the records start from, and s01 the slice as it
@@ -80,6 +82,10 @@ buffers of their own for the three clock-net loads that the tree left far
 from their leaf; the ECO e05 used no spare, and its router pass rerouted
 20 nets of t24. A first layout with a lower clock slew target (t24a in
 ``runs/24_release_1_6.rst``) was stopped after detailed routing with
--58.8 ps of setup and is not listed. The top's area is smaller from t17 on because the
+-58.8 ps of setup and is not listed. Runs t25 and e06 are the layouts of
+release 1.7, whose input hold trim judges each input by the flat figure
+with the reference offset measured on the layout: it moved 18 cells one
+threshold up (8 on t24) and spent setup at ``rtx_ready`` down to its 8 ps
+floor; their wires are those of t24 and e05. The top's area is smaller from t17 on because the
 four slices in it, counted as macros, shrank by 2,298 um2 each. n/a marks a
 figure that the stage does not have, and n/r one that was not recorded.
